@@ -1,0 +1,72 @@
+{
+  "top": "bluegill_csm",
+  "files": [
+    "rtl/csm_pkg.sv",
+    "rtl/csm_sram_256x256.sv",
+    "rtl/csm_clock_gate.sv",
+    "rtl/csm_reset_sync.sv",
+    "rtl/bluegill_csm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "csm_tb",
+    "files": [
+      "tb/csm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/csm_model.py",
+  "macros": [
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bluegill_csm/config.tcl",
+    "sdc": [
+      "constraints/bluegill_csm.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Hosangadi, Fallah and Kastner, Common Subexpression Elimination Involving Multiple Variables for Linear DSP Synthesis, ASAP 2004 (background to the rotator's shared products)"
+    ]
+  }
+}
