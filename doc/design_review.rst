@@ -1,0 +1,178 @@
+Design review
+=============
+
+The architecture plan was reviewed against the statement of work before any
+design work, by reviewers who had no part in it and were given only those two
+documents. Each finding below is a fault shown with a concrete case. The plan
+and the specification (the interface specification and the plan in this
+folder) were then fixed. Findings R1 to R12 come from that review, and S1 to S6
+from a second reading of the fixed plan.
+
+Bench runs are named by their plusarg. A run marked planned is written in the
+testbench but has not yet passed on the RTL. Model tests are functions of
+``model/test_model.py`` and pass (``python3 model/test_model.py``, 12 passed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Points rotated to cells (4, 40..55) with 250 in column 0: the coarse
+       node (-8, 0) reads level 3 at x = -4, drops every point and is pruned
+       with bound 0, though leaf (-4, 0) scores 4,000 against the prior pose's
+       1,600.
+     - serious
+     - At level h a coordinate c with -2^h < c < 0 reads cell 0. Only
+       c <= -2^h or c > 127 scores 0.
+     - model test_edge_case and test_workload_cases against exhaustive
+       search; ``+test=edges`` (planned)
+   * - R2
+     - core_rst_n falls between two edges, the registered readies are still
+       high at the next edge, a point and a beat are taken into logic under
+       reset, and a table write is answered OKAY and lost.
+     - serious
+     - Every reset is synchronized on both edges. The core reset closes the
+       AXI4-Lite slave at a cfg_clk edge before the core enters reset one core
+       cycle later. A held write is performed after the reset. The readies are
+       low while the logic behind them is in reset.
+     - ``+test=resets`` (planned)
+   * - R3
+     - A core reset after beat 700 of a load makes the loader count beat 701
+       as beat 0 and mark a mixed grid loaded; the point input takes a
+       scan's tail as a scan.
+     - serious
+     - A load counts only with grid_tlast on beat 2,047; otherwise
+       grid_error and a restart after grid_tlast. point_first marks a scan,
+       and points are dropped after a core reset until one carries it.
+     - ``+test=resets``, ``+test=edges`` (planned)
+   * - R4
+     - A one-cycle core event launched on an odd core edge is never seen by
+       cfg_clk, and a cfg_clk write strobe seen for two core cycles starts a
+       scan twice.
+     - serious
+     - Only levels cross. Events are sticky bits cleared from the cfg_clk
+       side. A write becomes one core-cycle strobe through a phase bit.
+     - ``+test=crossings`` (planned)
+   * - R5
+     - A second load starts during rotation, and at beat 1,000 the search
+       starts on the still-set loaded flag and reads two grids.
+     - serious
+     - The first beat clears grid_loaded. A match starts only on a loaded
+       grid with no load under way, and grid_tready is low during a match.
+     - ``+test=grid_vs_match`` (planned)
+   * - R6
+     - Rotation at one point a cycle cannot overlap the previous search:
+       2,336 lookup cycles in 6,176 gives 38%, while a figure taken from the
+       first lookup reports over 90%.
+     - serious
+     - The rate is measured at the ports between the first and the last
+       result. Two points a cycle, prior angle first, angle a+1 rotated while
+       angle a's coarse candidates are scored.
+     - throughput model ``python3 model/csm_rate.py``: 86.0% (office) and
+       86.5% (corridor) at 8 lanes; ``+test=workload`` FIGURE
+       lookup_rate_pct (planned)
+   * - R7
+     - The kit's tree reaches about 300 ps in LVT, two gate levels add 45 to
+       83 ps at SS, and far SRAM clock pins add about 84 um of branch: 345 to
+       385 ps against 350 ps.
+     - serious
+     - Clock and address pins face the centre band, the trunk runs on M6 and
+       M7 with SLVT buffers, and no sink is more than one gate deep.
+     - insertion and skew script on every flop and SRAM clock pin after the
+       clock tree, at both corners (planned)
+   * - R8
+     - The limit of 96,000 cells lets synthesis reach twice the planned
+       48,000 cells unnoticed.
+     - serious
+     - None. The figure is a ceiling against runaway synthesis. The lane count
+       is set to come nearest 48,000 and the count is reported against the
+       plan.
+     - first synthesis, cell count by unit in the run record (planned)
+   * - R9
+     - A 257th point without point_last goes to raw word 256, which wraps to
+       word 0 under the running search.
+     - minor
+     - The 256th point ends the scan, and the rest up to point_last are
+       dropped and flagged scan_overflow.
+     - ``+test=edges`` (planned)
+   * - R10
+     - point_last travels with a point, so a scan of no points has no
+       encoding.
+     - minor
+     - A scan has 1 to 256 points. One point may carry point_first and
+       point_last.
+     - ``+test=edges`` (planned)
+   * - R11
+     - At 12 lanes a corridor scan in consecutive rows never merges, eight
+       banks serve at most eight lookups a cycle, and the rate is 62%.
+     - minor
+     - The lane count is set from the model's rate with a corridor scan.
+       The model shows 61.1% at 12 lanes and 73.3% at 10, capped by the point
+       feed at 8/LANES, and 86.5% at 8, the chosen count.
+     - ``python3 model/csm_rate.py --workload corridor``;
+       ``+test=bank_stress`` (planned)
+   * - R12
+     - Children bounds 900, 800, 300 and 200 with best 700, and the 900
+       subtree finds 850: a test at push expands the 800 child and a test at
+       pop prunes it, so node counts differ by 4.
+     - minor
+     - The prune test is made when a node is taken from the coarse list or
+       the stack, against the best score at that moment.
+     - model test_prune_at_pop (17 nodes at pop, 21 at push);
+       ``+test=edges`` (planned)
+   * - S1
+     - A core reset alone drops the AXI4-Lite ready outputs between cfg_clk
+       edges, so a master that sampled ready high completes a handshake that
+       the slave never saw, and the fabric hangs.
+     - serious
+     - Both edges of every reset are synchronized, and the core reset is
+       seen in cfg_clk first, so the slave closes at a cfg_clk edge before
+       the core enters reset.
+     - ``+test=resets`` (planned)
+   * - S2
+     - The next scan's prior pose and table can be written only between two
+       matches, and no status shows when that is safe, so a write lands in a
+       running match.
+     - serious
+     - Staging registers, COMMIT and cfg_pending. The match copies them into
+       its working copy at its start. A staging write or COMMIT while
+       cfg_pending is 1 is refused with SLVERR.
+     - ``+test=workload``, ``+test=edges`` (planned)
+   * - S3
+     - Port delays counted from the ideal clock edge ignore that the
+       neighbours' registers also see their clock about 350 ps late, so inputs
+       are timed 350 ps optimistic and outputs 350 ps pessimistic.
+     - serious
+     - The constraints time the ports from the mean clock arrival at the
+       registers (at_mean_arrival), so the budgets count from there.
+     - sign-off port budgets and timing, ``signoff run --only timing``
+       (planned)
+   * - S4
+     - A grid beat and a match start in the same cycle, so the first lookups
+       read a grid that the loader has begun to overwrite.
+     - serious
+     - The match start rule: no beat taken in the start cycle, grid_tready
+       high in it, and a load that starts before a match runs to its end.
+     - ``+test=grid_vs_match`` (planned)
+   * - S5
+     - The sine and cosine format was open, and Q1.15 cannot hold 1.0: at
+       the prior heading 0x7FFF puts a point at x = +0.5 cells on cell 0
+       instead of cell 1.
+     - minor
+     - Signed Q2.14, 0x4000 = 1.0, with the rounding of the interface
+       specification.
+     - model test_half_cell and test_rounding; ``+test=edges`` (planned)
+   * - S6
+     - The order of coarse expansion was open, so the RTL and the model could
+       expand coarse nodes in different orders and report different node
+       counts.
+     - minor
+     - The coarse list is taken in descending bound order, ties by angle,
+       then dy, then dx.
+     - model test_random_cases; node counts checked in ``+test=edges`` and
+       ``+test=workload`` (planned)

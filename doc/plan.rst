@@ -1,0 +1,358 @@
+Bluegill-CSM plan
+=================
+
+Bluegill-CSM is the correlative scan matcher of the SLAM processor, built as
+one flat hard macro in ASAP7 with ten fakeram7_256x256 SRAMs and closed at
+943 ps on core_clk. It takes a scan of up to 256 points, turns it through up to
+15 headings, and searches 16 by 16 cell offsets around the prior pose by
+depth-first branch-and-bound over four max-pooled grid levels held in eight
+banks. LANES gather lanes (8) score a candidate in 256 / LANES cycles when no
+bank conflicts. This plan is the specification of the block's structure, its
+floorplan and its clocking. What is seen at the ports and registers is
+specified in the interface specification (``doc/interface.rst``), and the
+requirements are those of the statement of work.
+
+Units
+-----
+
+==================  ==========================================================================
+Unit                Function
+==================  ==========================================================================
+Reset control       Synchronizes both resets. The core reset is seen in cfg_clk first and
+                    reaches the core one core cycle after the AXI4-Lite slave closes.
+AXI4-Lite slave     Channel logic and irq register in cfg_clk. A write crosses to the core
+                    as a phase-bit toggle, which gives one core-cycle strobe.
+Registers           Status, events, staging and working configuration, counters, result
+                    copy, all in core_clk.
+Point input         Skid buffer, scan framing, packing of 16 points into a word pair, raw
+                    words 240 to 255 of the point SRAMs.
+Point store         u_point_x and u_point_y. Word 16a + g holds the rotated points
+                    16g to 16g + 15 of angle a. Lookup reads take even cycles of a free
+                    running parity bit, the rotator and the point input odd ones.
+Rotator             Two points a cycle in three stages, angle-major, prior angle first.
+Grid loader         Skid buffer, beat count, tlast check, bank and word of each beat.
+Banks               u_bank[0..7], four levels of 64 words each.
+Lookup engine       Point feed, LANES lanes with point queues, eight bank arbiters with
+                    same-word merge, extract muxes and bank output registers, return
+                    crossbar, lane accumulators and score sum.
+Search controller   Prior pose, coarse list of 60, stack, prune test, best pose and node
+                    count, result port.
+==================  ==========================================================================
+
+Match sequence
+--------------
+
+A match starts under the rules of the interface specification. The rotator
+reads the scan's raw word pair every eight cycles and writes one rotated word
+pair twelve cycles after each read, so an angle of 256 points takes 128 cycles.
+The prior angle goes first and the others follow in ascending order. The search
+controller learns from the rotator how many angles are done. It scores the
+prior pose as soon as the prior angle is rotated, then the four coarse
+candidates of each rotated angle while the rotator works on the next, so
+rotation hides behind the coarse phase except for the first angle. When all 61
+scores are in, the controller takes coarse nodes and runs the stack. The raw
+words are free once the last angle has read them, and the next scan streams in
+during the search. The result is written when the search ends, and the next
+match can start in the following cycle.
+
+Lookup engine
+-------------
+
+=====================  =======  ================================================
+Parameter              Value    Reason
+=====================  =======  ================================================
+LANES                  8        largest count that meets 75% with this feed
+Point queue depth Q    6        a lane lag of two points does not stop the feed
+Issue window W         4        oldest four entries of a queue may issue
+Candidates in flight   2        one tag bit, two accumulators a lane
+Banks                  8        one per bank arbiter, each holding all four levels
+=====================  =======  ================================================
+
+Feed. In an even cycle the engine reads the next word pair of the oldest
+candidate still to be fed, provided that every lane has room for its points of
+that word counted from its occupancy at the start of the cycle. Point p of a
+candidate goes to lane p mod LANES, so at 8 lanes a word gives two points to
+each lane. The offset is added and the bank, word and byte computed as the
+points enter the queues, in the cycle after the read. The feed gives at most
+16 points every two cycles, which caps the rate at 8 / LANES.
+
+Arbitration. Each cycle a lane whose oldest entry is off the grid retires it
+without a bank access. Every other lane asks each bank for the word of its
+oldest window entry on that bank. Each bank grants one word, round robin: the
+first asking lane at or after its pointer, which then moves past that lane.
+Every lane then retires its oldest window entry whose bank and word were
+granted, at most one a cycle. Lanes holding the same word are therefore served
+by one read.
+
+Bank map. Grid row y, column word w = x[6:5] of level h lies in bank
+{y[0], w} XOR y[3:1] at word 64h + y[6:1], byte x[4:0]. The map is a bijection
+for every level. Any seven consecutive rows of one column word fall in distinct
+banks, as do eight rows aligned to a multiple of eight, and a row's four words
+always do.
+
+Return and score. A lookup granted in cycle n reaches the bank output register
+at the end of n + 1, the lane return register at the end of n + 2 and the
+accumulator at the end of n + 3. The lane sums are added in n + 4, and
+score_valid follows in n + 5 for the candidate's last point. Scores leave in
+command order. A candidate is accepted while fewer than two are in flight, and
+its slot frees with its score.
+
+Search controller
+-----------------
+
+The coarse list holds 60 bounds with their keys in registers. A selection tree
+gives the next node in descending bound order with the key as tie break. The
+stack needs seven entries when all four children are pushed (three level-2
+siblings and four level-1 children), or six when the first child goes straight
+to expansion. The controller's cycle costs are part of the rate model, and the
+RTL keeps to them or better:
+
+========================================================  ======
+Step                                                      Cycles
+========================================================  ======
+angle rotated to its first command valid                  1
+last coarse score to the first take                       2
+fourth child score to the next pop, children pushed       2
+fourth leaf score to the next pop, best updated           1
+pruned take or pop to the next decision                   1
+decision to the first child command                       1
+========================================================  ======
+
+Pipeline budget
+---------------
+
+Every budget is at SS, 0.63 V and 100 C with 5% OCV, 10% derate on the SRAM and
+28 ps setup uncertainty, in a cycle of 943 ps.
+
+=================================================  =========================================
+Path                                               Budget
+=================================================  =========================================
+Lane window to arbiter grant to retire (one loop)  one cycle, lanes beside the crossbar
+Arbiter to SRAM address and enable pins            one cycle, arbiter placed beside its bank
+SRAM read to byte mux to bank output register      240 ps clock to data, about 550 ps for the
+                                                   channel wire and a five-level mux
+Bank output register to crossbar to lane return    one cycle across half the die
+register
+Accumulate, and lane sums to score                 one cycle each
+Rotator products                                   two stages, operand isolation on the
+                                                   multiplier inputs when idle
+Rotator sum, rounding and prior cell               one stage
+Port register to port                              380 ps outside, about 500 ps for the wire
+=================================================  =========================================
+
+Issue, arbitration with the SRAM read, extract register, crossbar register and
+accumulate take five cycles. A lookup must reach its accumulator within seven,
+so two cycles remain for long wires if placement needs them. The rotator may
+use four products a point or three with per-angle sums (cos + sin and sin -
+cos), which give the same integers.
+
+Lookup rate
+-----------
+
+The rate is defined at the ports in the interface specification. The
+throughput model ``model/csm_rate.py`` simulates the lookup engine, the point
+store parity, the rotator, the point input and the search controller cycle by
+cycle, with the search itself taken from the reference model. Its workloads
+are four back-to-back 256-point scans over 15 angles (1 degree apart), and the
+rate is taken over the three intervals between the four results. The office
+workload has a 128 by 128 grid of walls, rooms and obstacles, with level 0 at
+255 on a wall falling to 170, 90 and 40 with distance, and 360-degree scans
+(201 to 285 nodes a scan). The corridor workload has a corridor nine cells wide
+along y and 270-degree scans whose wall points fall in consecutive rows of one
+column word (529 to 821 nodes).
+
+Rate by lane count (``python3 model/csm_rate.py``, Q 6, W 4):
+
+=====  ======  ========  ===========================
+LANES  Office  Corridor  Limit
+=====  ======  ========  ===========================
+6      88.1%   88.5%     banks and controller
+8      86.0%   86.5%     banks and controller
+10     73.0%   73.3%     point feed, at most 80%
+12     61.0%   61.1%     point feed, at most 67%
+=====  ======  ========  ===========================
+
+With conflicts removed (``python3 model/csm_rate.py --lanes 8
+--conflict-free``) the rate at 8 lanes is 91.7% and 91.6%. The remaining 8% is
+the first angle's rotation at each match start (about 136 cycles) and about 12
+cycles for every batch of four children (score drain, decision, feed and queue
+fill). Bank conflicts cost about 6% more. A match of n nodes therefore takes
+about 32n + 136 + 12(n - 61)/4 cycles at 8 lanes, over the 32n of pure lookup.
+
+The queue depth, window and hash were chosen with the same model at 8 lanes
+(``python3 model/csm_rate.py --lanes 8 --queue Q --window W``, with ``--hash``
+and ``--overlap`` for the last three rows). At Q 4 a lane lag of
+one point stops the feed, and a wider window does not help because a queue
+holds only two entries at each read. At Q 6 a window of four gains 4.7 and 3.3
+points over a window of one, and Q 8 adds only 0.2. With a window of one,
+deeper queues let the lanes drift apart and lose merges. The hash without row
+bits 3 to 1 puts consecutive rows of a column word in two banks and loses up to
+29 points, while folding in row bits 6 to 4 as well gains nothing. One
+candidate in flight loses the overlap of a candidate's tail with the next one's
+start. At 10 and 12 lanes the conflict-free model gives the same 73.3% and
+61.1%, so the point feed alone sets those figures.
+
+==========================  ======  ========
+Setting at 8 lanes          Office  Corridor
+==========================  ======  ========
+Q 4, W 1                    82.6%   83.1%
+Q 4, W 4                    78.0%   82.4%
+Q 6, W 1                    81.3%   83.2%
+Q 6, W 2                    84.8%   84.7%
+Q 6, W 4 (chosen)           86.0%   86.5%
+Q 8, W 1                    75.8%   81.3%
+Q 8, W 4                    86.2%   86.7%
+hash {y[0], w}              57.3%   66.2%
+hash with y[6:4] folded     85.9%   85.9%
+one candidate in flight     73.2%   74.2%
+==========================  ======  ========
+
+The plan asks for 75% in the model before the RTL, and the bench's
+FIGURE lookup_rate_pct in ``+test=workload`` must reach 70%.
+
+First floorplan
+---------------
+
+The outline is fixed at RTL freeze from the first synthesis. Until then the
+sizes below are estimates that rest on the architecture plan's 6,500 um2 of
+cells after scan. With a cell area C and the ten macros of 33.25 by 84 um
+(27,930 um2), at 53% utilization and 1.4 to 1:
+
+* core area A = (C + 27,930 um2) / 0.53;
+* height H = sqrt(A / 1.4), rounded up to a whole number of 0.27 um rows that is
+  4 more than a multiple of 8, so that the pins of the mirrored north row land
+  on M4 tracks;
+* width W = A / H, rounded up to 0.054 um sites;
+* centre band = H - 2 x 84 um, less a 2 um halo on each macro;
+* channels = W - 5 x 33.25 um, shared between the point channel and two bank
+  channels, each at least 18 um.
+
+=====================  =============  =============
+Cell area C            6,500 um2      9,000 um2
+=====================  =============  =============
+Core area              64,962 um2     69,679 um2
+Height                 217.1 um       223.6 um
+Width                  299.3 um       311.7 um
+Centre band            49.1 um        55.6 um
+Channels in all        133.0 um       145.4 um
+=====================  =============  =============
+
+The floorplan script computes the same figures from the synthesized netlist and
+sizes each bank channel from the logic that feeds the bank's registers.
+
+Macro placement. Each row holds, west to east, a point SRAM, the point
+channel, a bank, a bank channel, two banks back to back, a bank channel and the
+last bank.
+
+=========  =====================  ===========
+Row        Macro, west to east    Orientation
+=========  =====================  ===========
+North      u_point_x              R180
+           u_bank[0]              R180
+           u_bank[1]              MX
+           u_bank[2]              R180
+           u_bank[3]              MX
+South      u_point_y              MY
+           u_bank[4]              MY
+           u_bank[5]              R0
+           u_bank[6]              MY
+           u_bank[7]              R0
+=========  =====================  ===========
+
+In R0 the macro's pins are on its west edge, with clock, enable and address
+at the top (79 to 84 um) and the read-outs in the lower 37 um. The north row is
+mirrored in y and the south row is not, so every clock and address pin faces
+the centre band. That keeps the SRAM clock branches short, which the 350 ps
+insertion limit needs, and the arbiter to address path inside one cycle. The
+read-outs then lie at the outer end of each channel, where the extract muxes
+and their registers sit, and the return crossbar has a whole cycle to reach the
+band. Banks 0 and 1, 2 and 3, 4 and 5, 6 and 7 face one channel each with their
+pin edges, which holds both arbiters and both sets of extract muxes. The point
+SRAMs face east, towards the point channel, the rotator and the lane feed.
+
+The centre band holds the lanes, the return crossbar, the score sum and the
+search controller. The point input and the rotator sit at its west end, and
+the grid loader at its centre under the north pins.
+
+Pins. Point input and result are on the west edge within the band's height.
+The AXI4-Lite port and irq are on the north edge over the point SRAM, the grid
+stream on the north edge over the banks (the SRAMs block M1 to M4 only).
+Clocks, resets and test ports are on the south edge. Signals use M1 to M7.
+
+Power grid
+----------
+
+Standard-cell rails run on M1 and M2. Straps on M5 and M6 cover the core and
+connect to each SRAM's M4 supply stripes. A mesh on M8 and M9 carries the
+supply, and its M9 straps are the block's supply pins. The static drop limit of
+3% per rail applies from the M9 pins to every cell and SRAM pin, with each SRAM
+drawing 3 mW as if read every cycle. The drop of the chip's grid above the
+block's pins is budgeted by chip integration and adds to this.
+
+Clock tree and gating
+---------------------
+
+core_clk enters on the south edge and runs as a trunk to a spine along the
+centre band, and from it to every flop and to the ten SRAM clock pins on one
+balanced tree. The trunk and spine use M6 and M7, whose resistance per micron
+is about two thirds of M5's, with SLVT clock buffers. Review finding R7 showed
+that two gate levels and SRAM clock pins at the far ends of the macros would
+exceed 350 ps, so the tree has one gate level and the macros are oriented as
+above. The budget against the limits of 350 ps insertion and 80 ps skew is as
+follows.
+
+============================================  ===========
+Part                                          Budget (ps)
+============================================  ===========
+Trunk, south pin to the band                  70
+Spine and branch buffers                      120
+Clock gate, one level                         45
+Leaf wire to flop or SRAM clock pin           45
+Insertion, plan                               280
+Skew, plan                                    60
+============================================  ===========
+
+The longest branches are the SRAM clock pins and the flops at the outer ends of
+the bank channels, which the macro orientation keeps near the band. Clock gates
+are instantiated through ``csm_clock_gate`` around the kit's ICG cell, with
+scan_en on its test enable. Every register group with an enable (lane queues,
+bank output registers, accumulators, rotator stages, coarse list, stack,
+configuration) has its own gate, no sink is more than one gate deep, and at
+least 90% of flops sit behind a gate. A second gate level is added only where
+the built tree shows room under 350 ps. The cfg_clk tree is small and balanced
+to the core tree's insertion, so that the paths between the two domains meet
+hold at FF.
+
+Idle power is set by the gates. With the grid loaded and no scan, every gated
+group is closed, and what still toggles is the clock tree up to the gates and
+the few ungated flops (the point store parity bit, the reset synchronizers and
+the port control).
+
+Test
+----
+
+The block has full scan with eight chains. Chains 0 to 6 hold the core_clk
+flops and chain 7 the cfg_clk flops, so that no chain crosses clocks. The scan
+ports stand in the RTL with scan_out tied low. Flops are swapped for scan flops
+after the floorplan and stitched by placement order after global placement.
+The reset synchronizers are the only flops left out. Shift runs at 100 MHz on
+both clocks with scan_en high, which also opens every clock gate, and
+test_mode bypasses the reset synchronizers during capture.
+
+Sizes and budgets
+-----------------
+
+===============  ===========================================================
+Item             Plan
+===============  ===========================================================
+Cells            about 48,000 at 8 lanes, an estimate until the first synthesis
+Flops            about 6,500, including 60 coarse bounds of 16 bits
+Macros           ten fakeram7_256x256, 27,930 um2
+Lookup rate      86% in the model at 8 lanes, 70% required at the bench
+Power            idle at most 15%, partial load at most 40% of full load
+Vt               LVT throughout, SLVT where a path needs it, at most 35% of cells
+Static IR drop   3% of each rail
+===============  ===========================================================
+
+The SRAM Liberty view is typical only, and every timing or power figure that
+rests on it is an estimate.
