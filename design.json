@@ -5,6 +5,24 @@
     "rtl/csm_sram_256x256.sv",
     "rtl/csm_clock_gate.sv",
     "rtl/csm_reset_sync.sv",
+    "rtl/csm_reset_control.sv",
+    "rtl/csm_skid_buffer.sv",
+    "rtl/csm_axil_slave.sv",
+    "rtl/csm_registers.sv",
+    "rtl/csm_point_input.sv",
+    "rtl/csm_point_port.sv",
+    "rtl/csm_rotator.sv",
+    "rtl/csm_grid_loader.sv",
+    "rtl/csm_sorted_list.sv",
+    "rtl/csm_search.sv",
+    "rtl/csm_result_port.sv",
+    "rtl/csm_point_feed.sv",
+    "rtl/csm_lane.sv",
+    "rtl/csm_bank_arbiter.sv",
+    "rtl/csm_bank_extract.sv",
+    "rtl/csm_return_crossbar.sv",
+    "rtl/csm_score.sv",
+    "rtl/csm_lookup.sv",
     "rtl/bluegill_csm.sv"
   ],
   "inc": [],
