@@ -1,0 +1,110 @@
+set design bluegill_csm
+set platform_dir $::env(PLATFORM_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+set report_dir $::env(WORK_DIR)/reports
+file mkdir $layout_dir $report_dir
+set netlist $::env(NETLIST)
+set sdc_file $::env(FUNC_SDC)
+
+set_thread_count $::env(LAYOUT_THREADS)
+
+foreach library {load netlist checks clock} {
+    source [file join [file dirname [info script]] .. lib $library.tcl]
+}
+
+# libraries
+# the flops come from LVT, and SLVT serves the faster logic and the clock buffers
+set vt_tags {L SL}
+set macro_master fakeram7_256x256
+set lib_dir $platform_dir/lib/NLDM
+set corner_libs {}
+foreach {corner process} {slow SS fast FF} {
+    set libs {}
+    foreach tag $vt_tags {
+        lappend libs \
+            $lib_dir/asap7sc7p5t_SEQ_${tag}VT_${process}_nldm_220123.lib \
+            $lib_dir/asap7sc7p5t_INVBUF_${tag}VT_${process}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${tag}VT_${process}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${tag}VT_${process}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${tag}VT_${process}_nldm_211120.lib.gz
+    }
+    # the SRAM has a typical view only, which the SDC derates by 10%
+    lappend libs $lib_dir/$macro_master.lib
+    dict set corner_libs $corner $libs
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap tag $vt_tags { string cat $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set macro_lefs [list $platform_dir/lef/$macro_master.lef]
+set rc_rules $platform_dir/rcx_patterns.rules
+set sequential_masters {^(DFF|SDF|ICG|DHL|DLL)}
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDFL* ICG*
+    DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+}
+set signal_layers M2-M7
+set trunk_layers M6-M7
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_utilization 0.53
+set aspect_ratio 1.4
+set core_margin 2.16
+set macro_halo 2.0
+set min_row_span 14.0
+set channel_density 0.5
+set point_x_pattern {u_point_x\W}
+set point_y_pattern {u_point_y\W}
+set bank_pattern {u_bank\W*(\d)\W}
+set pin_layers_h {M4 M6}
+set pin_layers_v {M5 M7}
+set pin_spacing 0.4
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# scan
+# the reset synchronizer wrapper's two registers stay out of scan
+set reset_sync_registers {\.(meta|sync)_q\M}
+set scan_plain {^DFFHQNx(\d)_ASAP7_75t_(S?L)$}
+set scan_twin {SDFHx\1_ASAP7_75t_\2}
+set core_chains 7
+set cfg_chain 7
+set chain_strip 10.0
+
+# placement
+set place_density 0.6
+
+# clock tree and repair, in ps
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set sram_clock_buffer BUFx6f_ASAP7_75t_SL
+set clock_estimate_layer M5
+set clock_balance_corner slow
+set sram_buffer_delay 20.0
+set clock_wire_delay 0.3
+set balance_buffer BUFx4f_ASAP7_75t_SL
+set balance_buffer_delay 18.0
+set tree_skew 50
+set sink_cluster_size 20
+set max_insertion 350
+set max_skew 80
+set setup_margin 0
+set hold_margin 10
+
+# routing
+set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set fill_masters {}
+foreach tag $vt_tags {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$tag
+    }
+}
+
+# static drop
+set drop_corner slow
+set drop_activity 0.1
+set supply_volts 0.63
+set drop_limit_pct 3.0
+set macro_power_w 0.003

@@ -1,0 +1,150 @@
+source [file join [file dirname [info script]] config.tcl]
+
+load_libraries
+read_verilog $netlist
+link_design $design
+read_constraints $sdc_file
+set block [ord::get_db_block]
+
+# the ten SRAMs by role
+set banks {}
+foreach macro [macro_insts] {
+    set name [$macro getName]
+    if {[[$macro getMaster] getName] ne $macro_master} {
+        error "macro $name is no $macro_master"
+    }
+    if {[regexp $point_x_pattern $name]} {
+        set point_x $macro
+    } elseif {[regexp $point_y_pattern $name]} {
+        set point_y $macro
+    } elseif {[regexp $bank_pattern $name -> index]} {
+        dict set banks $index $macro
+    } else {
+        error "macro $name fits no place of the floorplan"
+    }
+}
+if {![info exists point_x] || ![info exists point_y] || [lsort [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
+    error "expected u_point_x, u_point_y and banks 0 to 7"
+}
+
+# areas from the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + [inst_area $inst]}]
+    } else {
+        set cell_area [expr {$cell_area + [inst_area $inst]}]
+    }
+}
+set master [[ord::get_db] findMaster $macro_master]
+set macro_width [microns [$master getWidth]]
+set macro_height [microns [$master getHeight]]
+
+# each bank channel holds two banks' arbiters, extract muxes and output registers
+set channel_min [expr {$min_row_span + 2 * $macro_halo}]
+set bank_channel $channel_min
+foreach {west east} {0 1 2 3 4 5 6 7} {
+    set logic 0.0
+    foreach index [list $west $east] {
+        set registers [lsearch -all -inline -regexp [sequential_insts] [string map [list {(\d)} $index] $bank_pattern]]
+        set logic [expr {$logic + [fan_in_area $registers]}]
+    }
+    set channel [expr {$logic / ($macro_height * $channel_density) + 2 * $macro_halo}]
+    puts [format "banks %d and %d: %.0f um2 of logic, channel of %.1f um" $west $east $logic $channel]
+    set bank_channel [expr {max($bank_channel, $channel)}]
+}
+
+# outline
+# the north row is mirrored in y, so its M4 pins meet the tracks only where the core is 4 rows past a multiple of 8
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set height [expr {sqrt($core_area / $aspect_ratio)}]
+set height [expr {max($height, 2 * $macro_height + $channel_min)}]
+set rows [expr {int(ceil($height / $row_height))}]
+while {$rows % 8 != 4} {
+    incr rows
+}
+set height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($core_area / $height / $site_width))}]
+set needed [expr {5 * $macro_width + 2 * $bank_channel + $channel_min}]
+if {$sites * $site_width < $needed} {
+    puts "widening the core to $needed um for the channels"
+    set sites [expr {int(ceil($needed / $site_width))}]
+}
+set width [expr {$sites * $site_width}]
+set spare [expr {($width - $needed) / 3}]
+set point_channel [expr {$channel_min + $spare}]
+set bank_channel [expr {$bank_channel + $spare}]
+puts [format "core %.3f x %.3f um, band %.1f um, point channel %.1f um, bank channels %.1f um, utilization %.1f%%" \
+    $width $height [expr {$height - 2 * $macro_height}] $point_channel $bank_channel \
+    [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+# the margin keeps the rails inside the die, and is a whole number of rows and of M4 and M5 pitches
+set left $core_margin
+set bottom $core_margin
+set right [expr {$left + $width}]
+set top [expr {$bottom + $height}]
+initialize_floorplan -die_area [list 0 0 [expr {$right + $core_margin}] [expr {$top + $core_margin}]] \
+    -core_area [list $left $bottom $right $top] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# two macro rows
+# pin edges face the channels, and the clock and address ends face the centre band
+set column_x [list $left \
+    [expr {$left + [snap [expr {$macro_width + $point_channel}] $site_width]}] \
+    [expr {$left + [snap [expr {2 * $macro_width + $point_channel + $bank_channel}] $site_width]}]]
+lappend column_x [expr {[lindex $column_x 2] + $macro_width}] [expr {$right - $macro_width}]
+set north_y [expr {$top - $macro_height}]
+set north [list $point_x [dict get $banks 0] [dict get $banks 1] [dict get $banks 2] [dict get $banks 3]]
+set south [list $point_y [dict get $banks 4] [dict get $banks 5] [dict get $banks 6] [dict get $banks 7]]
+foreach macro $north x $column_x orient {R180 R180 MX R180 MX} {
+    place_macro -macro_name [$macro getName] -location [list $x $north_y] -orientation $orient -exact
+}
+foreach macro $south x $column_x orient {MY MY R0 MY R0} {
+    place_macro -macro_name [$macro getName] -location [list $x $bottom] -orientation $orient -exact
+}
+foreach macro [macro_insts] {
+    $macro setPlacementStatus FIRM
+    set box [$macro getBBox]
+    puts [format "%-40s %-5s %9.3f %9.3f" [$macro getName] [$macro getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
+check_macro_placement
+check_macro_pins_on_tracks M4
+
+# rows, taps and keep-outs
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+# pins by edge
+set band_low [expr {$bottom + $macro_height + $macro_halo}]
+set band_high [expr {$top - $macro_height - $macro_halo}]
+set bank_west [lindex $column_x 1]
+set edges [list \
+    left:$band_low-$band_high {point_* result_*} \
+    top:0-$bank_west {axil_* irq} \
+    top:$bank_west-[expr {$right + $core_margin}] {grid_*} \
+    bottom:* {core_clk cfg_clk core_rst_n cfg_rst_n scan_* test_mode}]
+set placed {}
+foreach {region patterns} $edges {
+    set names [lmap port [get_ports $patterns] { get_full_name $port }]
+    set_io_pin_constraint -pin_names $names -region $region
+    lappend placed {*}$names
+}
+set loose {}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND} && [$port getName] ni $placed} {
+        lappend loose [$port getName]
+    }
+}
+if {[llength $loose]} {
+    error "ports without an edge: $loose"
+}
+# pins kept apart, so that the grid bus does not crowd the routes at the north edge
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance $pin_spacing
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+check_supplies floorplan
+save_stage 2_floorplan

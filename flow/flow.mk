@@ -1,0 +1,89 @@
+# layout of the block: make floorplan place cts route final layout
+# each stage reruns only when the hashes of its inputs change
+
+LAYOUT_DESIGN ?= bluegill_csm
+LAYOUT_DIR ?= build/$(LAYOUT_DESIGN)
+WORK_DIR ?= build/back/$(LAYOUT_DESIGN)
+NETLIST ?= $(LAYOUT_DIR)/1_synth.v
+FUNC_SDC ?= constraints/$(LAYOUT_DESIGN).func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_THREADS ?= 4
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+export LAYOUT_DIR WORK_DIR NETLIST FUNC_SDC PLATFORM_DIR LAYOUT_THREADS
+
+FLOW_SCRIPTS := flow/$(LAYOUT_DESIGN)
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) $(FLOW_SCRIPTS)/config.tcl
+STAMPS := $(WORK_DIR)/stamps
+LOGS := $(WORK_DIR)/logs
+
+FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(FLOW_LIBRARY) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl pdn.tcl scan_swap.tcl)
+PLACE_INPUTS := $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(addprefix $(FLOW_SCRIPTS)/,place.tcl scan_stitch.tcl)
+CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(FLOW_SCRIPTS)/cts.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(FLOW_SCRIPTS)/route.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/5_route.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(addprefix $(FLOW_SCRIPTS)/,final.tcl eco.tcl)
+GDS_INPUTS := $(LAYOUT_DIR)/6_final.def flow/merge_gds.py
+PICTURE_INPUTS := $(LAYOUT_DIR)/6_final.def flow/picture.tcl
+
+.PHONY: floorplan place cts route final gds picture layout layout-clean FORCE
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+place: $(LAYOUT_DIR)/3_place.odb
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+picture: $(LAYOUT_DIR)/$(LAYOUT_DESIGN).png
+layout: final gds picture
+
+# a stamp is rewritten only when the hashes differ, so its date moves with the content
+define input_stamp
+$(STAMPS)/$(1).sum: FORCE $(4)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+$(eval $(call input_stamp,floorplan,$(FLOORPLAN_INPUTS),$(PLATFORM_DIR) $(LAYOUT_THREADS),$(NETLIST)))
+$(eval $(call input_stamp,place,$(PLACE_INPUTS),$(PLATFORM_DIR) $(LAYOUT_THREADS),$(LAYOUT_DIR)/2_floorplan.odb))
+$(eval $(call input_stamp,cts,$(CTS_INPUTS),$(PLATFORM_DIR) $(LAYOUT_THREADS),$(LAYOUT_DIR)/3_place.odb))
+$(eval $(call input_stamp,route,$(ROUTE_INPUTS),$(PLATFORM_DIR) $(LAYOUT_THREADS),$(LAYOUT_DIR)/4_cts.odb))
+$(eval $(call input_stamp,final,$(FINAL_INPUTS),$(PLATFORM_DIR) $(LAYOUT_THREADS),$(LAYOUT_DIR)/5_route.odb))
+$(eval $(call input_stamp,gds,$(GDS_INPUTS),$(PLATFORM_DIR),$(LAYOUT_DIR)/6_final.def))
+$(eval $(call input_stamp,picture,$(PICTURE_INPUTS),$(PLATFORM_DIR),$(LAYOUT_DIR)/6_final.def))
+
+# run_stage(log, script): the router's run with a log and its wall time
+define run_stage
+	@mkdir -p $(LOGS) $(LAYOUT_DIR)
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	$(PNR) -no_splash -exit $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; echo "layout: $(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
+endef
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_stage,2_floorplan,$(FLOW_SCRIPTS)/floorplan.tcl)
+
+$(LAYOUT_DIR)/3_place.odb: $(STAMPS)/place.sum
+	$(call run_stage,3_place,$(FLOW_SCRIPTS)/place.tcl)
+
+$(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/cts.sum
+	$(call run_stage,4_cts,$(FLOW_SCRIPTS)/cts.tcl)
+
+$(LAYOUT_DIR)/5_route.odb: $(STAMPS)/route.sum
+	$(call run_stage,5_route,$(FLOW_SCRIPTS)/route.tcl)
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def: $(STAMPS)/final.sum
+	$(call run_stage,6_final,$(FLOW_SCRIPTS)/final.tcl)
+
+$(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sum
+	@mkdir -p $(LOGS)
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd layout_def=$(LAYOUT_DIR)/6_final.def -rd out=$@ \
+	    -rd platform=$(PLATFORM_DIR) > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+$(LAYOUT_DIR)/$(LAYOUT_DESIGN).png: $(STAMPS)/picture.sum
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	    > $(LOGS)/6_picture.log 2>&1 || { tail -20 $(LOGS)/6_picture.log; exit 1; }
+
+layout-clean:
+	rm -rf $(STAMPS) $(addprefix $(LAYOUT_DIR)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb 6_final.def 6_final.gds $(LAYOUT_DESIGN).png)
