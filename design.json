@@ -62,7 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=resets",
+      "+test=crossings",
+      "+test=grid_vs_match",
+      "+test=edges",
+      "+test=backpressure +seed=1",
+      "+test=bank_stress",
+      "+test=backpressure +seed=2",
+      "+test=resets +seed=2",
+      "+test=grid_vs_match +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
