@@ -1,0 +1,94 @@
+CHECKS_BUILD ?= build/checks
+CHECKS_PYTHON ?= $(if $(PYTHON),$(PYTHON),python3)
+CHECKS_PLATFORM ?= $(if $(PLATFORM_DIR),$(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
+CHECKS_LAYOUT ?= $(if $(BUILD),$(BUILD),build/bluegill_csm)
+CHECKS_JOBS ?= 3
+export CHECKS_CACHE := $(CHECKS_BUILD)/cache
+
+# typical libraries, read for pin directions and functions; timing and power load their own corners
+CHECKS_LIB_DIR = $(CHECKS_PLATFORM)/lib/NLDM
+CHECKS_LIBS ?= $(foreach vt,LVT SLVT RVT,$(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+    $(CHECKS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    $(CHECKS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+    $(CHECKS_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+    $(CHECKS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz) \
+    $(CHECKS_LIB_DIR)/fakeram7_256x256.lib
+CHECKS_LEFS ?= $(addprefix $(CHECKS_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram7_256x256.lef)
+
+# inputs
+CHECKS_SYNTH_NETLIST ?= $(CHECKS_LAYOUT)/1_synth.v
+CHECKS_FINAL_NETLIST ?= $(CHECKS_LAYOUT)/6_final.v
+CHECKS_FLOORPLAN_DEF ?= $(CHECKS_LAYOUT)/2_floorplan.def
+CHECKS_FINAL_DEF ?= $(CHECKS_LAYOUT)/6_final.def
+CHECKS_SDC ?= $(if $(FUNC_SDC),$(FUNC_SDC),constraints/bluegill_csm.func.sdc)
+CHECKS_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),$(shell $(CHECKS_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+CHECKS_GATING_NETLIST ?= $(CHECKS_SYNTH_NETLIST)
+CHECKS_VT_INPUT ?= $(CHECKS_FINAL_DEF)
+CHECKS_CLOCK_DEF ?= $(CHECKS_FINAL_DEF)
+CHECKS_SPEF ?=
+CHECKS_SCAN_NETLIST ?= $(CHECKS_FINAL_NETLIST)
+# the reset synchronizers' four flops are kept out of scan, so that no chain ends on a synchronizer stage
+CHECKS_SCAN_OFF_CHAIN ?= u_resets.u_*_sync.*
+CHECKS_POWER_NETLIST ?= $(CHECKS_FINAL_NETLIST)
+CHECKS_POWER_DEF ?= $(CHECKS_FINAL_DEF)
+CHECKS_SIM_ENV = $(if $(SIM),SIM=$(SIM))
+
+CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift power
+CHECKS_RUN = $(CHECKS_PYTHON) -B checks
+
+.PHONY: checks-all checks-selftest $(addprefix check-,$(CHECKS_NAMES))
+
+check-clock-gating:
+	$(CHECKS_RUN)/clock_gating.py --netlist $(CHECKS_GATING_NETLIST) --lib $(CHECKS_LIBS)
+
+check-vt-mix:
+	$(CHECKS_RUN)/vt_mix.py --input $(CHECKS_VT_INPUT)
+
+# the floorplan's DEF is written from its database when it is missing or older, without rerunning the stage
+check-utilization:
+	@if [ -f $(CHECKS_LAYOUT)/2_floorplan.odb ] && [ ! $(CHECKS_FLOORPLAN_DEF) -nt $(CHECKS_LAYOUT)/2_floorplan.odb ]; then \
+	    $(MAKE) --no-print-directory -B -o $(CHECKS_LAYOUT)/2_floorplan.odb $(CHECKS_FLOORPLAN_DEF); fi
+	$(CHECKS_RUN)/utilization.py --floorplan $(CHECKS_FLOORPLAN_DEF) --final $(CHECKS_FINAL_DEF) --lef $(CHECKS_LEFS)
+
+# the tree stage's layout stands in until the final one exists
+check-clock-tree:
+	@layout=$(CHECKS_CLOCK_DEF); \
+	if [ ! -f $$layout ] && [ -f $(CHECKS_LAYOUT)/4_cts.odb ]; then \
+	    layout=$(CHECKS_LAYOUT)/4_cts.def; echo "no $(CHECKS_CLOCK_DEF): the tree stage's layout stands in"; \
+	    if [ ! $$layout -nt $(CHECKS_LAYOUT)/4_cts.odb ]; then \
+	        $(MAKE) --no-print-directory -B -o $(CHECKS_LAYOUT)/4_cts.odb $$layout || exit 1; fi; fi; \
+	$(CHECKS_RUN)/clock_tree.py --def $$layout --sdc $(CHECKS_SDC) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) \
+	    --platform $(CHECKS_PLATFORM) --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/clock_tree
+
+check-four-state:
+	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/four_state.py --rtl $(CHECKS_RTL) --simulate tools/simulate \
+	    --out $(CHECKS_BUILD)/four_state
+
+check-scan-shift:
+	$(CHECKS_RUN)/scan_shift.py --netlist $(CHECKS_SCAN_NETLIST) --lib $(CHECKS_LIBS) \
+	    --off-chain $(CHECKS_SCAN_OFF_CHAIN) --out $(CHECKS_BUILD)/scan_shift
+
+# the final netlist with its layout; the synthesized one, without parasitics, until the layout exists
+check-power:
+	@if [ -f $(CHECKS_POWER_NETLIST) ]; then netlist=$(CHECKS_POWER_NETLIST); layout=$(CHECKS_POWER_DEF); \
+	else netlist=$(CHECKS_SYNTH_NETLIST); layout=; echo "no $(CHECKS_POWER_NETLIST): the synthesized netlist stands in"; fi; \
+	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/power.py --netlist $$netlist \
+	    $${layout:+--def $$layout} $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --sdc $(CHECKS_SDC) \
+	    --platform $(CHECKS_PLATFORM) --simulate tools/simulate --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/power
+
+checks-all:
+	@passed=0; failed=0; \
+	for name in $(CHECKS_NAMES); do \
+	    echo "=== check-$$name"; \
+	    if $(MAKE) --no-print-directory check-$$name; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== check-$$name failed"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+checks-selftest:
+	$(CHECKS_RUN)/tests/make_inputs.py --out $(CHECKS_BUILD)/selftest/inputs
+	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/tests/selftest.py --inputs $(CHECKS_BUILD)/selftest/inputs \
+	    --out $(CHECKS_BUILD)/selftest/runs --libs $(CHECKS_LIBS) --lefs $(CHECKS_LEFS) --rtl $(CHECKS_RTL) \
+	    --platform $(CHECKS_PLATFORM) --simulate tools/simulate --cache $(CHECKS_CACHE)

@@ -1,0 +1,298 @@
+#!/usr/bin/env python3
+"""Scan shift through every chain of a stitched netlist, in a gate-level simulation."""
+
+import argparse
+import fnmatch
+import itertools
+import os
+import re
+import subprocess
+import sys
+
+import cell_models
+import readers
+
+
+def evaluate(expression, values):
+    text = expression.replace("!", " not ").replace("*", " and ").replace("+", " or ")
+    text = re.sub(r"\b([A-Za-z_]\w*)\b",
+                  lambda match: match.group(1) if match.group(1) in ("not", "and", "or") else str(values[match.group(1)]),
+                  text)
+    return int(eval(text, {"__builtins__": {}}))
+
+
+def shift_behaviour(cell):
+    """{output pin: whether it inverts SI} of a scan flop in shift; None for any other cell."""
+    pins = cell["pins"]
+    if "SI" not in pins or "SE" not in pins or not cell["ff"]:
+        return None
+    state, complement = cell["ff"]["names"][:2]
+    others = [pin for pin, info in pins.items() if info["direction"] == "input" and pin not in ("SI", "SE")
+              and not info["clock"]]
+    behaviour = {}
+    for output in readers.output_pins(cell):
+        seen = set()
+        for scan_in, *rest in itertools.product((0, 1), *[(0, 1)] * len(others)):
+            values = dict(zip(others, rest), SI=scan_in, SE=1)
+            next_state = evaluate(cell["ff"]["next_state"], values)
+            out = evaluate(pins[output]["function"], {state: next_state, complement: 1 - next_state})
+            seen.add(out ^ scan_in)
+        if len(seen) != 1:
+            readers.fail(f"{cell['name']}: {output} does not follow SI when SE is 1")
+        behaviour[output] = seen.pop() == 1
+    return behaviour
+
+
+def trace_chains(netlist, liberty, chains, prefix_in, prefix_out):
+    cells = {name: liberty.get(cell) for name, cell, _ in netlist.instances}
+    masters = {name: cell for name, cell, _ in netlist.instances}
+    pins_of = {name: connections for name, _, connections in netlist.instances}
+    behaviours = {}
+    scan_cells = {}
+    for name, cell in cells.items():
+        if cell is not None and cell["ff"]:
+            if cell["name"] not in behaviours:
+                behaviours[cell["name"]] = shift_behaviour(cell)
+            if behaviours[cell["name"]] is not None:
+                scan_cells[name] = behaviours[cell["name"]]
+
+    def reach(net):
+        """Chain inputs and scan outputs reached from a net through buffers and inverters."""
+        found = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, inverted = pending.pop()
+            root = netlist.find(net)
+            if root in seen:
+                continue
+            seen.add(root)
+            for instance, pin in netlist.loads.get(root, []):
+                if instance == "port":
+                    if pin.startswith(prefix_out + "["):
+                        found.append(("port", pin, inverted))
+                    continue
+                cell = cells[instance]
+                if instance in scan_cells and pin == "SI":
+                    found.append((instance, pin, inverted))
+                elif cell is not None and readers.buffer_kind(cell):
+                    output = readers.output_pins(cell)[0]
+                    flip = 1 if readers.buffer_kind(cell) == "inverter" else 0
+                    pending.append((pins_of[instance][output][0], inverted ^ flip))
+        return found
+
+    results = []
+    used = set()
+    for chain in range(chains):
+        start = f"{prefix_in}[{chain}]"
+        expected_end = f"{prefix_out}[{chain}]"
+        members = []
+        inversions = 0
+        hits = reach(start)
+        problem = None
+        while True:
+            if len(hits) != 1:
+                problem = (f"after {len(members)} cells the chain reaches {len(hits)} chain inputs or outputs"
+                           + (f" ({', '.join(f'{a}/{b}' for a, b, _ in hits[:4])})" if hits else ""))
+                break
+            instance, pin, inverted = hits[0]
+            inversions += inverted
+            if instance == "port":
+                if pin != expected_end:
+                    problem = f"the chain ends at {pin}, not {expected_end}"
+                break
+            if instance in used:
+                problem = f"{instance} is reached twice"
+                break
+            used.add(instance)
+            members.append(instance)
+            outputs = [output for output in scan_cells[instance] if pins_of[instance].get(output)]
+            onward = []
+            for output in outputs:
+                found = reach(pins_of[instance][output][0])
+                onward += [(a, b, c + (1 if scan_cells[instance][output] else 0)) for a, b, c in found]
+            hits = onward
+        results.append({"chain": chain, "members": members, "inversions": inversions, "problem": problem,
+                        "cells": sorted({masters[name] for name in members})})
+    unchained = [name for name, cell in cells.items() if cell is not None and cell["ff"] and name not in used]
+    return results, unchained
+
+
+def testbench(netlist, top, chains, lengths, total, clocks, period, hold):
+    lines = ["`timescale 1ps/1ps", "module scan_shift_tb;"]
+    connections = []
+    for port, (direction, bits) in netlist.ports.items():
+        width = len(bits)
+        declaration = f"[{width - 1}:0] " if width > 1 or bits[0].endswith("]") else ""
+        lines.append(f"  {'reg' if direction == 'input' else 'wire'} {declaration}{port};")
+        connections.append(f".{port}({port})")
+    lines.append(f"  {top} dut ({', '.join(connections)});")
+    lines.append("  integer cycle;")
+    lines.append(f"  integer lengths [0:{chains - 1}];")
+    lines.append("  function automatic stream(input integer length, input integer index);")
+    lines.append("    if (index < length) stream = (index >> 1) & 1;")
+    lines.append("    else if (index < 2 * length) stream = !(((index - length) >> 1) & 1);")
+    lines.append("    else if (index < 3 * length) stream = ((index - 2 * length) >> 1) & 1;")
+    lines.append("    else stream = 0;")
+    lines.append("  endfunction")
+    lines.append("  initial begin")
+    for chain, length in enumerate(lengths):
+        lines.append(f"    lengths[{chain}] = {length};")
+    for port, (direction, bits) in netlist.ports.items():
+        if direction != "input":
+            continue
+        value = hold.get(port, "0")
+        lines.append(f"    {port} = {value};")
+    lines.append("    cycle = 0;")
+    lines.append(f"    repeat ({total}) begin")
+    lines.append(f"      #{period // 4};")
+    for chain in range(chains):
+        lines.append(f"      scan_in[{chain}] = stream(lengths[{chain}], cycle);")
+    lines.append(f"      #{period // 4};")
+    lines.append(f"      {' '.join(f'{clock} = 1;' for clock in clocks)}")
+    lines.append("      cycle = cycle + 1;")
+    lines.append(f"      #{period // 4};")
+    lines.append('      $display("OUT %0d %b", cycle, scan_out);')
+    lines.append(f"      #{period - 3 * (period // 4)};")
+    lines.append(f"      {' '.join(f'{clock} = 0;' for clock in clocks)}")
+    lines.append("    end")
+    lines.append('    $display("DONE");')
+    lines.append("    $finish;")
+    lines.append("  end")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def stream(length, index):
+    if index < length:
+        return (index >> 1) & 1
+    if index < 2 * length:
+        return 1 - (((index - length) >> 1) & 1)
+    if index < 3 * length:
+        return ((index - 2 * length) >> 1) & 1
+    return 0
+
+
+def check(args):
+    liberty = readers.load_liberty(args.lib, args.cache)
+    netlist = readers.Netlist(args.netlist, args.top)
+    missing = netlist.connect(liberty)
+    physical = {cell for cell in missing if cell_models.PHYSICAL.match(cell)}
+    if missing - physical - set(args.macro_models_for):
+        readers.fail(f"cells without Liberty: {sorted(missing - physical - set(args.macro_models_for))}")
+    for port in (args.scan_in, args.scan_out, args.scan_enable):
+        if port not in netlist.ports:
+            readers.fail(f"the netlist has no port {port}")
+    chains = len(netlist.ports[args.scan_in][1])
+    if chains != args.chains or len(netlist.ports[args.scan_out][1]) != args.chains:
+        readers.fail(f"{args.chains} chains expected, the netlist has {chains} scan inputs")
+
+    results, unchained = trace_chains(netlist, liberty, chains, args.scan_in, args.scan_out)
+    problems = []
+    print(f"netlist           {args.netlist}")
+    print(f"chains            {chains}")
+    for result in results:
+        parity = result["inversions"] % 2
+        print(f"  chain {result['chain']}: {len(result['members'])} cells, {result['inversions']} inversions "
+              f"({'inverting' if parity else 'not inverting'}), {len(result['cells'])} kinds of scan cell")
+        if result["problem"]:
+            problems.append(f"chain {result['chain']}: {result['problem']}")
+        elif not result["members"]:
+            problems.append(f"chain {result['chain']} holds no cell")
+    if problems:
+        for problem in problems:
+            print(f"miss: {problem}")
+        return readers.verdict("scan_shift", False, "chains could not be traced, so nothing was simulated")
+    allowed = [name for name in unchained if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.off_chain)]
+    print(f"flops on no chain {len(unchained)}, of which {len(allowed)} match the names allowed off the chains "
+          f"({' '.join(args.off_chain) or 'none'})")
+    for name in unchained[:10]:
+        print(f"  not on a chain: {name}")
+    if len(unchained) > len(allowed):
+        problems.append(f"{len(unchained) - len(allowed)} flops are on no chain")
+
+    lengths = [len(result["members"]) for result in results]
+    total = 3 * max(lengths) + 2
+    os.makedirs(args.out, exist_ok=True)
+    models = os.path.join(args.out, "cells.v")
+    cell_models.write_models(models, {cell for _, cell, _ in netlist.instances}, liberty,
+                             set(args.macro_models_for))
+    bench = os.path.join(args.out, "scan_shift_tb.v")
+    hold = dict(item.split("=") for item in args.hold)
+    hold.setdefault(args.scan_enable, "1")
+    with open(bench, "w") as handle:
+        handle.write(testbench(netlist, netlist.top.name, chains, lengths, total, args.clock, args.period_ps, hold))
+    image = os.path.join(args.out, "scan_shift.vvp")
+    sources = [bench, models] + [readers.need_file(path, "macro model") for path in args.macro_model] + [args.netlist]
+    compile_command = [args.iverilog, "-g2012", "-o", image, "-s", "scan_shift_tb"] + sources
+    print("run: " + " ".join(compile_command))
+    build = subprocess.run(compile_command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if build.returncode != 0:
+        print(build.stdout[-3000:])
+        readers.fail("the gate-level simulation did not compile")
+    run = subprocess.run([args.vvp, "-n", image], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                         timeout=args.timeout)
+    with open(os.path.join(args.out, "simulation.log"), "w") as handle:
+        handle.write(run.stdout)
+    observed = {}
+    done = False
+    for line in run.stdout.splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "OUT":
+            observed[int(words[1])] = words[2]
+        elif line.strip() == "DONE":
+            done = True
+    if run.returncode != 0 or not done or len(observed) != total:
+        readers.fail(f"the simulation did not finish (exit {run.returncode}, {len(observed)} of {total} cycles)")
+
+    for result in results:
+        chain = result["chain"]
+        length = lengths[chain]
+        parity = result["inversions"] % 2
+        wrong = []
+        for cycle in range(length, 3 * length):
+            bits = observed[cycle]
+            seen = bits[len(bits) - 1 - chain]
+            expected = str(stream(length, cycle - length) ^ parity)
+            if seen != expected:
+                wrong.append((cycle, seen, expected))
+        status = "shifts" if not wrong else f"{len(wrong)} of {2 * length} bits wrong"
+        print(f"  chain {chain}: length {length}, pattern and inverse seen at scan_out[{chain}] after {length} "
+              f"cycles: {status}")
+        for cycle, seen, expected in wrong[:3]:
+            print(f"    cycle {cycle}: saw {seen}, expected {expected}")
+        if wrong:
+            problems.append(f"chain {chain}: {len(wrong)} bits wrong")
+    for problem in problems:
+        print(f"miss: {problem}")
+    return readers.verdict("scan_shift", not problems,
+                           f"{chains} chains, {sum(lengths)} cells, lengths {min(lengths)} to {max(lengths)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top")
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--clock", nargs="+", default=["core_clk", "cfg_clk"])
+    parser.add_argument("--period-ps", type=int, default=10000)
+    parser.add_argument("--hold", nargs="*", default=["core_rst_n=1", "cfg_rst_n=1", "test_mode=1"],
+                        help="input=value held through the shift; other inputs are 0")
+    parser.add_argument("--macro-model", nargs="*", default=["sim/fakeram7_256x256.sv"])
+    parser.add_argument("--macro-models-for", nargs="*", default=["fakeram7_256x256"])
+    parser.add_argument("--off-chain", nargs="*", default=[], help="name patterns of flops allowed off the chains")
+    parser.add_argument("--iverilog", default="iverilog")
+    parser.add_argument("--vvp", default="vvp")
+    parser.add_argument("--timeout", type=int, default=1500)
+    parser.add_argument("--out", default="build/checks/scan_shift")
+    parser.add_argument("--cache", default=readers.default_cache())
+    args = parser.parse_args()
+    return readers.run_check("scan_shift", lambda: check(args))
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Runs every check on small inputs: each must fail on its bad input for the stated reason, and pass on its good one."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CHECKS = os.path.dirname(HERE)
+
+
+def cases(args):
+    inputs = args.inputs
+    work = args.out
+    python = [sys.executable, "-B"]
+    libraries = ["--lib"] + args.libs + ["--cache", args.cache]
+    clock_tree = python + [os.path.join(CHECKS, "clock_tree.py"), "--sdc", f"{inputs}/clock_example.sdc",
+                           "--macros", "0", "--ports", "core_clk=point", "cfg_clk=axil", "--corners", "TT",
+                           "--platform", args.platform]
+    power = python + [os.path.join(CHECKS, "power.py"), "--netlist", f"{inputs}/power_example.v",
+                      "--sdc", f"{inputs}/power_example.sdc", "--bench-top", "power_example_tb",
+                      "--bench-files", f"{inputs}/power_example_tb.sv", "--bench-include",
+                      "--platform", args.platform, "--simulate", args.simulate, "--cache", args.cache]
+    scan = python + [os.path.join(CHECKS, "scan_shift.py")] + libraries
+    utilization = python + [os.path.join(CHECKS, "utilization.py"), "--lef"] + args.lefs
+    return [
+        ("clock_gating good", python + [os.path.join(CHECKS, "clock_gating.py"), "--netlist",
+                                        f"{inputs}/gating_good.v"] + libraries, True, None),
+        ("clock_gating bad", python + [os.path.join(CHECKS, "clock_gating.py"), "--netlist",
+                                       f"{inputs}/gating_bad.v"] + libraries, False, r"40\.0% of 10 flops gated"),
+        ("clock_gating missing", python + [os.path.join(CHECKS, "clock_gating.py"), "--netlist",
+                                           f"{inputs}/absent.v"] + libraries, False, r"missing input"),
+        ("vt_mix good", python + [os.path.join(CHECKS, "vt_mix.py"), "--input", f"{inputs}/vt_good.v"], True, None),
+        ("vt_mix bad", python + [os.path.join(CHECKS, "vt_mix.py"), "--input", f"{inputs}/vt_bad.v"], False,
+         r"SLVT 50\.0%"),
+        ("vt_mix missing", python + [os.path.join(CHECKS, "vt_mix.py"), "--input", f"{inputs}/absent.def"], False,
+         r"missing input"),
+        ("utilization good", utilization + ["--floorplan", f"{inputs}/floorplan_good.def",
+                                            "--final", f"{inputs}/final_good.def"], True, None),
+        ("utilization bad", utilization + ["--floorplan", f"{inputs}/floorplan_bad.def",
+                                           "--final", f"{inputs}/final_bad.def"], False,
+         r"miss: starting utilization .*miss: outline aspect"),
+        ("utilization missing", utilization + ["--floorplan", f"{inputs}/floorplan_good.def",
+                                               "--final", f"{inputs}/absent.def"], False, r"final: missing input"),
+        ("clock_tree good", clock_tree + ["--def", f"{inputs}/clock_good.def", "--out", f"{work}/clock_good"],
+         True, None),
+        ("clock_tree bad", clock_tree + ["--def", f"{inputs}/clock_bad.def", "--out", f"{work}/clock_bad"], False,
+         r"miss: TT: insertion delay .*miss: TT: skew .*miss: TT: point port register"),
+        ("clock_tree missing", clock_tree + ["--def", f"{inputs}/absent.def", "--out", f"{work}/clock_absent"],
+         False, r"missing layout DEF"),
+        ("four_state good", python + [os.path.join(CHECKS, "four_state.py"), "--rtl"] + args.rtl
+         + ["--simulate", args.simulate, "--out", f"{work}/four_state_good"], True, None),
+        ("four_state bad", python + [os.path.join(CHECKS, "four_state.py"), "--rtl", f"{inputs}/x_top.sv",
+                                     "--simulate", args.simulate, "--out", f"{work}/four_state_bad"], False,
+         r"irq: unknown in [1-9]"),
+        ("scan_shift good", scan + ["--netlist", f"{inputs}/scan_good.v", "--out", f"{work}/scan_good"], True, None),
+        ("scan_shift enable broken", scan + ["--netlist", f"{inputs}/scan_enable_broken.v",
+                                             "--out", f"{work}/scan_enable_broken"], False,
+         r"miss: chain 3: \d+ bits wrong"),
+        ("scan_shift cut", scan + ["--netlist", f"{inputs}/scan_cut.v", "--out", f"{work}/scan_cut"], False,
+         r"miss: chain 5: after 1 cells"),
+        ("power good", power + ["--ratio", "idle=150", "partial=150", "--out", f"{work}/power_good"], True, None),
+        ("power bad", power + ["--out", f"{work}/power_bad"], False,
+         r"miss: idle is 100\.0% of full load.*miss: partial is 100\.0% of full load"),
+        ("power missing", power + ["--netlist", f"{inputs}/absent.v", "--out", f"{work}/power_absent"], False,
+         r"missing netlist"),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--inputs", required=True, help="where make_inputs.py wrote the inputs")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--rtl", nargs="+", required=True, help="the RTL, for the good four-state run")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--simulate", default="tools/simulate")
+    parser.add_argument("--cache", default=os.path.join("build", "checks", "cache"))
+    parser.add_argument("--only", nargs="*", default=[])
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    passed = 0
+    failed = 0
+    for name, command, should_pass, reason in cases(args):
+        if args.only and not any(word in name for word in args.only):
+            continue
+        run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        log = os.path.join(args.out, re.sub(r"\W+", "_", name) + ".log")
+        with open(log, "w") as handle:
+            handle.write(" ".join(command) + "\n" + run.stdout)
+        last = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else ""
+        if should_pass:
+            good = run.returncode == 0 and last.endswith(")") and ": PASS" in last
+        else:
+            good = run.returncode != 0 and ": FAIL" in last
+            if good and reason and not re.search(reason, run.stdout, re.S):
+                good = False
+                last += f" (expected a miss matching '{reason}')"
+        word = "ok" if good else "WRONG"
+        print(f"{word:5s} {name:28s} expected {'PASS' if should_pass else 'FAIL'}, got: {last}")
+        if good:
+            passed += 1
+        else:
+            failed += 1
+            print(f"      see {log}")
+    print(f"selftest: {passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
