@@ -1,0 +1,86 @@
+DESIGN := bluegill_csm
+BUILD := build/$(DESIGN)
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PLATFORM_DIR
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLOCKS := core_clk cfg_clk
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?=
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+export FUNC_SDC SHIFT_SDC
+
+# slow corner libraries
+# LVT comes first and alone gives the flops, SLVT adds faster logic, and the SRAM comes last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+        $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+        $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+        $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+    $(LIB_DIR)/fakeram7_256x256.lib
+# timing repair may size flops into SLVT
+LAYOUT_EXTRA_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+LEF_DIR := $(PLATFORM_DIR)/lef
+LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram7_256x256.lef
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
+
+.PHONY: all synth signoff early eqcheck checks checks-final bench ci model
+all: gds
+
+include tools/tools.mk
+include flow/flow.mk
+include checks/checks.mk
+
+$(BUILD)/logs:
+	mkdir -p $@ $(BUILD)/reports
+
+# the layout stages (floorplan, place, cts, route, final, gds, picture) come from the flow's include
+synth: $(BUILD)/1_synth.v
+
+# sign-off
+# the project's own checks run even where the sign-off fails, and either failure fails the target
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(CHECK_PLACED) --def $(BUILD)/6_final.def || status=1; \
+	$(CELL_REPORT) || status=1; \
+	make --no-print-directory checks-all || status=1; \
+	exit $$status
+
+early: $(BUILD)/3_place.def
+	$(SIGNOFF) --early $<
+
+bench:
+	$(SIGNOFF) --only design,bench
+
+eqcheck: eqcheck-synth eqcheck-place
+
+# own checks
+CHECK_PLACED = $(PYTHON) scripts/check_placed.py --lef $(LAYOUT_LEFS) --netlist $(BUILD)/1_synth.v \
+    --settings flow/$(DESIGN)/config.tcl --require-scan
+
+checks: $(BUILD)/3_place.def $(BUILD)/1_synth.v
+	$(CHECK_PLACED) --def $(BUILD)/3_place.def
+	$(PYTHON) scripts/test_check_placed.py --def $(BUILD)/3_place.def -- $(CHECK_PLACED)
+	$(PYTHON) scripts/test_cell_report.py $(BUILD)/1_synth.v $(SYNTH_LIBS)
+
+CELL_REPORT = $(PYTHON) scripts/cell_report.py --netlist $(BUILD)/6_final.v --lib $(SYNTH_LIBS) $(LAYOUT_EXTRA_LIBS)
+
+checks-final: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/1_synth.v
+	$(CHECK_PLACED) --def $(BUILD)/6_final.def
+	$(CELL_REPORT)
+
+ci:
+	.ci/run
+
+MODEL_TESTS := $(wildcard model/test_*.py)
+
+model:
+	@test -n "$(MODEL_TESTS)" || { echo "no model tests (model/test_*.py)"; exit 1; }
+	for test in $(MODEL_TESTS); do $(PYTHON) $$test || exit 1; done

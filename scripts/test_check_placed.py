@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Plant one fault at a time in a placed DEF and require check_placed.py to fail on it.
+
+Usage: test_check_placed.py --def PLACED.def -- CHECKER COMMAND WORDS (without --def)
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+
+def pin_block(text, name):
+    match = re.search(r"^\s*- " + re.escape(name).replace(r"\[", r"\\?\[").replace(r"\]", r"\\?\]") + r"\s.*?;\s*$",
+                      text, re.M | re.S)
+    if not match:
+        raise LookupError(f"pin {name} not found")
+    return match
+
+
+def die(text):
+    numbers = [int(value) for value in re.search(r"DIEAREA([^;]*);", text).group(1).replace("(", " ").replace(")", " ").split()]
+    return min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2])
+
+
+def pin_to_north(text):
+    block = pin_block(text, "point_valid")
+    top = die(text)[3]
+    moved = re.sub(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)",
+                   lambda match: f"{match.group(1)} ( {match.group(2)} {top} ) S", block.group(0), count=1)
+    return text[:block.start()] + moved + text[block.end():]
+
+
+def macro_turned(text):
+    centre = (die(text)[1] + die(text)[3]) / 2
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    for match in re.finditer(r"^\s*- (\S+) fakeram7_256x256\b.*?(PLACED|FIXED|FIRM) \( (\d+) (\d+) \) (\w+)", text, re.M | re.S):
+        if int(match.group(4)) + 42 * units > centre:
+            return text[:match.start(5)] + "N" + text[match.end(5):]
+    raise LookupError("no macro in the north row")
+
+
+def signal_on_m8(text):
+    nets = text.index("\nNETS ")
+    match = re.compile(r"^\s*- (\S+)((?:\s*\( \S+ \S+ \))+)", re.M).search(text, nets)
+    wire = f"{match.group(0)}\n      + ROUTED M8 ( 1000 1000 ) ( 5000 1000 )"
+    return text[:match.start()] + wire + text[match.end():]
+
+
+def cell_in_halo(text):
+    macro = re.search(r"^\s*- (\S+) fakeram7_256x256\b.*?(PLACED|FIXED|FIRM) \( (\d+) (\d+) \) (\w+)", text, re.M | re.S)
+    x, y = int(macro.group(3)), int(macro.group(4))
+    cell = re.compile(r"^\s*- (\S+) (?!fakeram|TAPCELL)(\w+_ASAP7_75t_\w+).*?PLACED \( (\d+) (\d+) \) (\w+)", re.M | re.S)
+    match = cell.search(text)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    return text[:match.start(3)] + f"{x - units // 2} {y + 10 * units}" + text[match.end(4):]
+
+
+def wider_die(text):
+    box = die(text)
+    width = box[2] - box[0]
+    return re.sub(r"DIEAREA[^;]*;", f"DIEAREA ( {box[0]} {box[1]} ) ( {box[2] + width // 2} {box[3]} ) ;", text, count=1)
+
+
+def chains_crossed(text):
+    first = re.search(r"\( PIN scan_in\\?\[0\\?\] \)", text)
+    last = re.search(r"\( PIN scan_in\\?\[7\\?\] \)", text)
+    if not first or not last:
+        raise LookupError("scan inputs not connected")
+    swapped = text[:first.start()] + last.group(0) + text[first.end():last.start()] + first.group(0) + text[last.end():]
+    return swapped
+
+
+FAULTS = [
+    ("pin on the wrong edge", pin_to_north, "pin_sides"),
+    ("north macro in R0", macro_turned, "macro_orientation"),
+    ("signal wire on M8", signal_on_m8, "signal_layers"),
+    ("cell inside a macro halo", cell_in_halo, "macro_halo"),
+    ("die widened to 2.1:1", wider_die, "aspect"),
+    ("core and cfg chains crossed", chains_crossed, "scan_chain 0"),
+]
+
+
+def failed_items(command, layout):
+    run = subprocess.run(command + ["--def", layout], capture_output=True, text=True)
+    items = set()
+    for line in run.stdout.splitlines():
+        match = re.match(r"FAIL (\S+(?: \d+)?)", line)
+        if match:
+            items.add(match.group(1))
+    return run.returncode, items, run.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("command", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+    command = [word for word in args.command if word != "--"]
+
+    with open(args.layout) as handle:
+        clean = handle.read()
+    _, before, _ = failed_items(command, args.layout)
+
+    passed = failed = 0
+    with tempfile.TemporaryDirectory() as folder:
+        for title, plant, item in FAULTS:
+            if any(name.startswith(item) for name in before):
+                print(f"FAIL {title}: {item} already fails on the clean layout, so this fault shows nothing")
+                failed += 1
+                continue
+            try:
+                faulty = plant(clean)
+            except (LookupError, AttributeError, ValueError) as error:
+                print(f"FAIL {title}: could not plant it ({error})")
+                failed += 1
+                continue
+            path = os.path.join(folder, "faulty.def")
+            with open(path, "w") as handle:
+                handle.write(faulty)
+            code, after, _ = failed_items(command, path)
+            caught = code != 0 and any(name.startswith(item) for name in after)
+            print(f"{'PASS' if caught else 'FAIL'} {title}: {item} {'fails' if caught else 'does not fail'}")
+            passed += caught
+            failed += not caught
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,48 @@
+include = "signoff/bluegill_csm.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/bluegill_csm/1_synth.v"
+def = "build/bluegill_csm/6_final.def"
+gds = "build/bluegill_csm/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bluegill_csm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bluegill_csm.shift.sdc"]
+
+# the tester samples the chains only in shift, and in the functional mode the scan ports keep a fifth of the core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.189]
+output_ns = [0.0, 0.189]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters only a two-flop synchronizer in cfg_clk; the core reset is then registered once more in core_clk, which is timed with cfg_clk as one synchronous pair"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode may bypass the reset synchronizers in scan shift, and the tester holds both resets steady while the chains shift"
+
+[power]
+workload = "test=workload"
