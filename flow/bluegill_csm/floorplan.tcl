@@ -65,7 +65,9 @@ while {$rows % 8 != 4} {
     incr rows
 }
 set height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $height / $site_width))}]
+# the die, margins included, keeps the 1.4:1 outline after the rows are rounded up
+set die_width [expr {$aspect_ratio * ($height + 2 * $core_margin)}]
+set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
 set needed [expr {5 * $macro_width + 2 * $bank_channel + $channel_min}]
 if {$sites * $site_width < $needed} {
     puts "widening the core to $needed um for the channels"
