@@ -59,18 +59,15 @@ logic [15:0] building_y [0:255];
 logic [15:0] scan_ring_x [0:7][0:255];
 logic [15:0] scan_ring_y [0:7][0:255];
 int          scan_ring_count [0:7];
-longint      scan_ring_done [0:7];
 int          scan_head;
 int          scans_waiting;
 int          scans_accepted;
-longint      points_accepted;
 
 // grid loader model
 int          grid_beat;
 bit          grid_discard;
 bit          grid_loaded_model;
 int          grid_loads_done;
-int          grid_errors;
 longint      grid_load_first_cycle;
 longint      grid_load_done_cycle;
 logic [7:0]  grid_building [0:3][0:127][0:127];
@@ -93,7 +90,6 @@ localparam int EVENT_GRID_OK  = 4;
 // matches and results
 logic [63:0] expect_word [$];
 int          expect_points [$];
-longint      expect_start [$];
 longint      match_starts [$];
 realtime     restart_seen_at;
 int          matches_started;
@@ -143,9 +139,7 @@ function automatic void ports_init();
   core_resets = 0;
   cfg_resets = 0;
   scans_accepted = 0;
-  points_accepted = 0;
   grid_loads_done = 0;
-  grid_errors = 0;
   grid_load_first_cycle = 0;
   grid_load_done_cycle = 0;
   matches_started = 0;
@@ -193,7 +187,6 @@ function automatic void model_reset_core();
   events_model = '0;
   expect_word.delete();
   expect_points.delete();
-  expect_start.delete();
   match_running = 0;
 endfunction
 
@@ -272,7 +265,6 @@ end
 // port-level model
 
 function automatic void accept_point(logic first, logic last, logic [31:0] data);
-  points_accepted++;
   if (point_dropping) begin
     if (!first)
       return;
@@ -310,7 +302,6 @@ function automatic void accept_point(logic first, logic last, logic [31:0] data)
       scan_ring_y[slot][i] = building_y[i];
     end
     scan_ring_count[slot] = point_count;
-    scan_ring_done[slot] = cycle;
     scans_waiting++;
     scans_accepted++;
     point_count = 0;
@@ -349,11 +340,9 @@ function automatic void accept_beat(logic last, logic [255:0] data);
     grid_beat = 0;
   end else if (last) begin
     events_model[EVENT_GRID_ERR] = 1;
-    grid_errors++;
     grid_beat = 0;
   end else if (grid_beat == 2047) begin
     events_model[EVENT_GRID_ERR] = 1;
-    grid_errors++;
     grid_discard = 1;
     grid_beat = 0;
   end else
@@ -401,7 +390,6 @@ function automatic void start_match();
   end
   expect_word.push_back(word);
   expect_points.push_back(scan_ring_count[slot]);
-  expect_start.push_back(cycle);
   matches_started++;
   match_start_cycle = cycle;
   match_starts.push_back(cycle);
@@ -462,7 +450,6 @@ always @(negedge core_clk) begin
       fail($sformatf("result %s transferred with no match started", pose_text(result_data)));
     want = expect_word.pop_front();
     last_result_points = expect_points.pop_front();
-    void'(expect_start.pop_front());
     if (result_data !== want)
       fail($sformatf("result %0d: expected %s, seen %s (raw %h, expected %h)",
                      results_seen, pose_text(want), pose_text(result_data), result_data, want));

@@ -96,7 +96,6 @@ module csm_tb;
   real     core_period;
   real     cfg_period;
   longint  cycle;
-  longint  cfg_cycle;
 
   function automatic void clock_setup();
     period_ns = 0.943;
@@ -109,14 +108,11 @@ module csm_tb;
   initial begin
     clock_setup();
     cycle = 0;
-    cfg_cycle = 0;
     core_clk = 1'b0;
     cfg_clk = 1'b0;
     forever begin
       #(real'(period_ps - period_ps / 2) / 1000.0);
       cycle = cycle + 1;
-      if (!cfg_clk)
-        cfg_cycle = cfg_cycle + 1;
       core_clk = 1'b1;
       cfg_clk = ~cfg_clk;
       #(real'(period_ps / 2) / 1000.0);
@@ -126,7 +122,7 @@ module csm_tb;
 
   // failure report
   function automatic void fail(string message);
-    $display("[%0t ps, core cycle %0d] %s", $time, cycle, message);
+    $display("[%0.3f ns, core cycle %0d] %s", $realtime, cycle, message);
     $display("BENCH FAIL");
     $error("%s", message);
     $finish;

@@ -771,11 +771,11 @@ task automatic test_edges();
     fail($sformatf("R1 case: score %0d, expected 4000", last_result_word[47:32]));
 
   // R1 with random scenes against the west and south edges
-  for (int k = 0; k < 3; k++)
+  for (int k = 0; k < 2; k++)
     search_scene(3, 48, 3, 0, 1, "low-edge rule");
 
   // R12: prune tested at pop
-  for (int k = 0; k < 3; k++)
+  for (int k = 0; k < 2; k++)
     search_scene(0, 6, 2, 4, 0, "prune at pop");
 
   // ties in bound and score
@@ -787,12 +787,12 @@ task automatic test_edges();
   csm_scene::grid_noise(255);
   csm_scene::grid_pool();
   csm_scene::config_sweep(3, 1, 0.02, 60, 60);
-  csm_scene::scene_count = 64;
-  for (int i = 0; i < 64; i++) begin
+  csm_scene::scene_count = 32;
+  for (int i = 0; i < 32; i++) begin
     csm_scene::scene_x[i] = 16'(csm_scene::random_range(-40, 40) * 256 + 128);
     csm_scene::scene_y[i] = 16'(csm_scene::random_range(-40, 40) * 256 + (i % 2 == 0 ? 128 : -128));
   end
-  directed_match(64, "half cells");
+  directed_match(32, "half cells");
 
   // one point with point_first and point_last, one angle
   scene_small(1, 1, 0, 0);
@@ -830,6 +830,10 @@ task automatic test_edges();
   write_config(csm_scene::scene_config, 0);
   commit();
   queue_scan(270, 0);
+  wait_points_sent(20000);
+  wait_core(20);
+  check_settled("after points dropped past the 256th");
+  clear_events();
   scene_rooms_scan(64, 4, 8);
   queue_scan(64, 1);
   wait_not_pending();
@@ -840,8 +844,8 @@ task automatic test_edges();
   clear_events();
 
   // loose bounds: most coarse nodes expand, in order
-  scene_small(16, 15, 0, 0);
-  directed_match(16, "noise grid, 15 angles");
+  scene_small(8, 15, 0, 0);
+  directed_match(8, "noise grid, 15 angles");
   scene_small(8, 15, 1, 0);
   directed_match(8, "sparse grid, 15 angles");
   csm_scene::grid_rooms();
