@@ -49,6 +49,7 @@ set_clock_latency 0 [all_clocks]
 
 # a clock gate whose enable synthesis finds constant would otherwise be dropped
 set_dont_touch [get_cells -hierarchical u_icg]
+set_dont_touch [get_cells -hierarchical u_pin_gate]
 
 synthesize -stages [dict get $settings stages]
 
