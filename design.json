@@ -4,6 +4,7 @@
     "rtl/csm_pkg.sv",
     "rtl/csm_sram_256x256.sv",
     "rtl/csm_clock_gate.sv",
+    "rtl/csm_reset_bypass.sv",
     "rtl/csm_reset_sync.sv",
     "rtl/csm_reset_control.sv",
     "rtl/csm_skid_buffer.sv",

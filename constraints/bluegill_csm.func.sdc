@@ -82,5 +82,3 @@ set_input_delay {*}$cfg_outside -min 0 $reset_pins
 set_max_delay 943 -ignore_clock_latency -from $reset_pins
 # a synchronizer's first stage resolves whatever edge arrives, so the resets have no hold requirement
 set_false_path -hold -from $reset_pins
-# with test_mode at 0 the reset pins reach the outputs only through the synchronizers' bypass, which the timer cannot see closed where synthesis merged it into a complex gate
-set_false_path -from $reset_pins -to [all_outputs]

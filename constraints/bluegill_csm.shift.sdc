@@ -53,7 +53,7 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 set reset_pins [get_ports {core_rst_n cfg_rst_n}]
 set_input_delay {*}$cfg_outside -max 2500 $reset_pins
 set_input_delay {*}$cfg_outside -min 0 $reset_pins
-# the resets stay asynchronous at the pins in shift too, so they keep a bound of half the shift period through the test_mode bypass
-set_max_delay 5000 -ignore_clock_latency -from $reset_pins
+# the tester holds the resets steady while the chains shift, so their bound is the shift period less the output budget
+set_max_delay 7500 -ignore_clock_latency -from $reset_pins
 # the synchronizers and the bypassed reset logic take whatever edge arrives, so the resets have no hold requirement
 set_false_path -hold -from $reset_pins

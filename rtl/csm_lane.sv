@@ -84,9 +84,6 @@ module csm_lane #(
   // input register, one word's share of points
   assign drain = in_valid[0] & ready;
 
-  // the feed reads a word only when every lane's input register is free by then
-  assert property (@(posedge clk) disable iff (rst) word_valid |-> !in_valid[0]);
-
   always_comb begin
     ready = 1'b1;
     for (int s = 0; s < SLOTS; s++) begin

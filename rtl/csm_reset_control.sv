@@ -35,6 +35,15 @@ module csm_reset_control (
     core_reset_q <= core_reset_cfg;
   end
 
-  assign core_reset = test_mode ? ~core_rst_n : core_reset_q;
+  logic core_reset_n;
+
+  csm_reset_bypass u_core_bypass (
+    .test_mode  (test_mode),
+    .rst_n_pin  (core_rst_n),
+    .rst_n_sync (~core_reset_q),
+    .rst_n_out  (core_reset_n)
+  );
+
+  assign core_reset = ~core_reset_n;
 
 endmodule

@@ -14,6 +14,11 @@ module csm_reset_sync (
     sync_q <= meta_q;
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : sync_q;
+  csm_reset_bypass u_bypass (
+    .test_mode  (test_mode),
+    .rst_n_pin  (rst_n_in),
+    .rst_n_sync (sync_q),
+    .rst_n_out  (rst_n_out)
+  );
 
 endmodule

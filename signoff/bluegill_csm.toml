@@ -2,10 +2,17 @@ include = "signoff/bluegill_csm.limits.toml"
 design = "design.json"
 patience = 3
 
+# cfg_clk is made outside from the same root at half rate, its rising edges on every other core_clk rising edge
+related_clocks = [["core_clk", "cfg_clk"]]
+
+# another layout folder can be judged with -D layout=FOLDER
+[vars]
+layout = "build/bluegill_csm"
+
 [files]
-synth = "build/bluegill_csm/1_synth.v"
-def = "build/bluegill_csm/6_final.def"
-gds = "build/bluegill_csm/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +53,14 @@ reason = "test_mode may bypass the reset synchronizers in scan shift, and the te
 
 [power]
 workload = "test=workload"
+
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words and the two low address bits are ignored, as the interface specification states"

@@ -14,3 +14,13 @@ module ICGx4_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+module AND2x2_ASAP7_75t_L (
+  input  A,
+  input  B,
+  output Y
+);
+
+  assign Y = A & B;
+
+endmodule

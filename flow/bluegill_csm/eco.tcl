@@ -1,6 +1,7 @@
 # repair on the routed layout: the touched nets are routed again, the rest stays
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -9,7 +9,12 @@ set_layout_rules
 
 extract_parasitics -for_timing -ext_model_file $rc_rules
 timing_summary 6_routed
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# extracted wires can push slews and loads over the library's limits, which the ECO also repairs
+set electrical [sta::max_slew_violation_count]
+incr electrical [sta::max_capacitance_violation_count]
+incr electrical [sta::max_fanout_violation_count]
+puts "electrical violations after routing: $electrical"
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical > 0} {
     source [file join [file dirname [info script]] eco.tcl]
 }
 

@@ -11,6 +11,8 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
+# every switching port meets a buffer, so that the port sees one known cell
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 check_placement -verbose
