@@ -8,8 +8,8 @@ and the specification (the interface specification and the plan in this
 folder) were then fixed. Findings R1 to R12 come from that review, and S1 to S6
 from a second reading of the fixed plan.
 
-Bench runs are named by their plusarg. A run marked planned is written in the
-testbench but has not yet passed on the RTL. Model tests are functions of
+Bench runs are named by their plusarg, and all twelve pass on the RTL in the
+sign-off's bench check (run record R03). Model tests are functions of
 ``model/test_model.py`` and pass (``python3 model/test_model.py``, 12 passed).
 
 .. list-table::
@@ -30,7 +30,7 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - At level h a coordinate c with -2^h < c < 0 reads cell 0. Only
        c <= -2^h or c > 127 scores 0.
      - model test_edge_case and test_workload_cases against exhaustive
-       search; ``+test=edges`` (planned)
+       search; ``+test=edges``
    * - R2
      - core_rst_n falls between two edges, the registered readies are still
        high at the next edge, a point and a beat are taken into logic under
@@ -40,7 +40,7 @@ testbench but has not yet passed on the RTL. Model tests are functions of
        AXI4-Lite slave at a cfg_clk edge before the core enters reset one core
        cycle later. A held write is performed after the reset. The readies are
        low while the logic behind them is in reset.
-     - ``+test=resets`` (planned)
+     - ``+test=resets``
    * - R3
      - A core reset after beat 700 of a load makes the loader count beat 701
        as beat 0 and mark a mixed grid loaded; the point input takes a
@@ -49,7 +49,7 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - A load counts only with grid_tlast on beat 2,047; otherwise
        grid_error and a restart after grid_tlast. point_first marks a scan,
        and points are dropped after a core reset until one carries it.
-     - ``+test=resets``, ``+test=edges`` (planned)
+     - ``+test=resets``, ``+test=edges``
    * - R4
      - A one-cycle core event launched on an odd core edge is never seen by
        cfg_clk, and a cfg_clk write strobe seen for two core cycles starts a
@@ -57,14 +57,14 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - serious
      - Only levels cross. Events are sticky bits cleared from the cfg_clk
        side. A write becomes one core-cycle strobe through a phase bit.
-     - ``+test=crossings`` (planned)
+     - ``+test=crossings``
    * - R5
      - A second load starts during rotation, and at beat 1,000 the search
        starts on the still-set loaded flag and reads two grids.
      - serious
      - The first beat clears grid_loaded. A match starts only on a loaded
        grid with no load under way, and grid_tready is low during a match.
-     - ``+test=grid_vs_match`` (planned)
+     - ``+test=grid_vs_match``
    * - R6
      - Rotation at one point a cycle cannot overlap the previous search:
        2,336 lookup cycles in 6,176 gives 38%, while a figure taken from the
@@ -75,7 +75,7 @@ testbench but has not yet passed on the RTL. Model tests are functions of
        angle a's coarse candidates are scored.
      - throughput model ``python3 model/csm_rate.py``: 86.0% (office) and
        86.5% (corridor) at 8 lanes; ``+test=workload`` FIGURE
-       lookup_rate_pct (planned)
+       lookup_rate_pct 74 (R03)
    * - R7
      - The kit's tree reaches about 300 ps in LVT, two gate levels add 45 to
        83 ps at SS, and far SRAM clock pins add about 84 um of branch: 345 to
@@ -83,8 +83,8 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - serious
      - Clock and address pins face the centre band, the trunk runs on M6 and
        M7 with SLVT buffers, and no sink is more than one gate deep.
-     - insertion and skew script on every flop and SRAM clock pin after the
-       clock tree, at both corners (planned)
+     - ``make check-clock-tree`` on every flop and SRAM clock pin at SS, TT and
+       FF (R05), and the sign-off's clocks check
    * - R8
      - The limit of 96,000 cells lets synthesis reach twice the planned
        48,000 cells unnoticed.
@@ -92,21 +92,21 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - None. The figure is a ceiling against runaway synthesis. The lane count
        is set to come nearest 48,000 and the count is reported against the
        plan.
-     - first synthesis, cell count by unit in the run record (planned)
+     - first synthesis, cell count by unit in run record R01
    * - R9
      - A 257th point without point_last goes to raw word 256, which wraps to
        word 0 under the running search.
      - minor
      - The 256th point ends the scan, and the rest up to point_last are
        dropped and flagged scan_overflow.
-     - ``+test=edges`` (planned)
+     - ``+test=edges``
    * - R10
      - point_last travels with a point, so a scan of no points has no
        encoding.
      - minor
      - A scan has 1 to 256 points. One point may carry point_first and
        point_last.
-     - ``+test=edges`` (planned)
+     - ``+test=edges``
    * - R11
      - At 12 lanes a corridor scan in consecutive rows never merges, eight
        banks serve at most eight lookups a cycle, and the rate is 62%.
@@ -115,7 +115,7 @@ testbench but has not yet passed on the RTL. Model tests are functions of
        The model shows 61.1% at 12 lanes and 73.3% at 10, capped by the point
        feed at 8/LANES, and 86.5% at 8, the chosen count.
      - ``python3 model/csm_rate.py --workload corridor``;
-       ``+test=bank_stress`` (planned)
+       ``+test=bank_stress``
    * - R12
      - Children bounds 900, 800, 300 and 200 with best 700, and the 900
        subtree finds 850: a test at push expands the 800 child and a test at
@@ -124,7 +124,7 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - The prune test is made when a node is taken from the coarse list or
        the stack, against the best score at that moment.
      - model test_prune_at_pop (17 nodes at pop, 21 at push);
-       ``+test=edges`` (planned)
+       ``+test=edges``
    * - S1
      - A core reset alone drops the AXI4-Lite ready outputs between cfg_clk
        edges, so a master that sampled ready high completes a handshake that
@@ -133,7 +133,7 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - Both edges of every reset are synchronized, and the core reset is
        seen in cfg_clk first, so the slave closes at a cfg_clk edge before
        the core enters reset.
-     - ``+test=resets`` (planned)
+     - ``+test=resets``
    * - S2
      - The next scan's prior pose and table can be written only between two
        matches, and no status shows when that is safe, so a write lands in a
@@ -142,7 +142,7 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - Staging registers, COMMIT and cfg_pending. The match copies them into
        its working copy at its start. A staging write or COMMIT while
        cfg_pending is 1 is refused with SLVERR.
-     - ``+test=workload``, ``+test=edges`` (planned)
+     - ``+test=workload``, ``+test=edges``
    * - S3
      - Port delays counted from the ideal clock edge ignore that the
        neighbours' registers also see their clock about 350 ps late, so inputs
@@ -150,15 +150,14 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - serious
      - The constraints time the ports from the mean clock arrival at the
        registers (at_mean_arrival), so the budgets count from there.
-     - sign-off port budgets and timing, ``signoff run --only timing``
-       (planned)
+     - sign-off port budgets and timing (slack, clocks and sdc checks of R03)
    * - S4
      - A grid beat and a match start in the same cycle, so the first lookups
        read a grid that the loader has begun to overwrite.
      - serious
      - The match start rule: no beat taken in the start cycle, grid_tready
        high in it, and a load that starts before a match runs to its end.
-     - ``+test=grid_vs_match`` (planned)
+     - ``+test=grid_vs_match``
    * - S5
      - The sine and cosine format was open, and Q1.15 cannot hold 1.0: at
        the prior heading 0x7FFF puts a point at x = +0.5 cells on cell 0
@@ -166,7 +165,7 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - minor
      - Signed Q2.14, 0x4000 = 1.0, with the rounding of the interface
        specification.
-     - model test_half_cell and test_rounding; ``+test=edges`` (planned)
+     - model test_half_cell and test_rounding; ``+test=edges``
    * - S6
      - The order of coarse expansion was open, so the RTL and the model could
        expand coarse nodes in different orders and report different node
@@ -175,4 +174,4 @@ testbench but has not yet passed on the RTL. Model tests are functions of
      - The coarse list is taken in descending bound order, ties by angle,
        then dy, then dx.
      - model test_random_cases; node counts checked in ``+test=edges`` and
-       ``+test=workload`` (planned)
+       ``+test=workload``

@@ -213,29 +213,38 @@ FIGURE lookup_rate_pct in ``+test=workload`` must reach 70%.
 First floorplan
 ---------------
 
-The outline is fixed at RTL freeze from the first synthesis. Until then the
-sizes below are estimates that rest on the architecture plan's 6,500 um2 of
-cells after scan. With a cell area C and the ten macros of 33.25 by 84 um
-(27,930 um2), at 53% utilization and 1.4 to 1:
+The outline is fixed at RTL freeze from the synthesized netlist. With a cell
+area C and the ten macros of 33.25 by 84 um (27,930 um2), at 53% utilization and
+1.4 to 1:
 
 * core area A = (C + 27,930 um2) / 0.53;
 * height H = sqrt(A / 1.4), rounded up to a whole number of 0.27 um rows that is
   4 more than a multiple of 8, so that the pins of the mirrored north row land
   on M4 tracks;
-* width W = A / H, rounded up to 0.054 um sites;
-* centre band = H - 2 x 84 um, less a 2 um halo on each macro;
+* die height H + 2 x 2.16 um of margin, and die width 1.4 times that, so that the
+  die keeps 1.4 to 1 after the rounding; core width W is the die width less the
+  margins, in whole 0.054 um sites;
+* centre band = H - 2 x 84 um;
 * channels = W - 5 x 33.25 um, shared between the point channel and two bank
   channels, each at least 18 um.
 
-=====================  =============  =============
-Cell area C            6,500 um2      9,000 um2
-=====================  =============  =============
-Core area              64,962 um2     69,679 um2
-Height                 217.1 um       223.6 um
-Width                  299.3 um       311.7 um
-Centre band            49.1 um        55.6 um
-Channels in all        133.0 um       145.4 um
-=====================  =============  =============
+The rounding of H to rows adds up to 2.2 um of height and 3 um of width, so the
+frozen outline sits slightly under 53%. On the frozen netlist (commit ed2fe19,
+``make synth``: C = 5,980 um2 before scan):
+
+=====================  =================
+Figure                 Frozen outline
+=====================  =================
+Core area A (53%)      63,982 um2 needed
+Rows                   804 (217.08 um)
+Core                   305.64 x 217.08 um
+Die                    309.96 x 221.40 um (1.400:1)
+Centre band            49.1 um
+Point channel          46.5 um
+Bank channels          46.5 um each
+Utilization            51.7% at the floorplan before scan, 52.6% with scan
+                       flops and taps (``make check-utilization``)
+=====================  =================
 
 The floorplan script computes the same figures from the synthesized netlist and
 sizes each bank channel from the logic that feeds the bank's registers.
@@ -345,8 +354,8 @@ Sizes and budgets
 ===============  ===========================================================
 Item             Plan
 ===============  ===========================================================
-Cells            about 48,000 at 8 lanes, an estimate until the first synthesis
-Flops            about 6,500, including 60 coarse bounds of 16 bits
+Cells            about 48,000 planned; 42,043 after synthesis at 8 lanes (commit ed2fe19)
+Flops            8,153 after synthesis (planned about 6,500), with 60 coarse bounds
 Macros           ten fakeram7_256x256, 27,930 um2
 Lookup rate      86% in the model at 8 lanes, 70% required at the bench
 Power            idle at most 15%, partial load at most 40% of full load
