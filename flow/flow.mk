@@ -87,3 +87,21 @@ $(LAYOUT_DIR)/$(LAYOUT_DESIGN).png: $(STAMPS)/picture.sum
 
 layout-clean:
 	rm -rf $(STAMPS) $(addprefix $(LAYOUT_DIR)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb 6_final.def 6_final.gds $(LAYOUT_DESIGN).png)
+
+# hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and the SDC of each mode
+VIEWS_DIR ?= build/views
+# the timing models come from the functional SDC less its driving cells, which would otherwise count into every arc
+VIEW_SDC := $(VIEWS_DIR)/view.sdc
+
+.PHONY: views
+views: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR) $(LOGS)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
+	        $(PNR) -no_splash -exit $(FLOW_SCRIPTS)/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/$(LAYOUT_DESIGN).gds
+	cp constraints/$(LAYOUT_DESIGN).func.sdc constraints/$(LAYOUT_DESIGN).shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
