@@ -1,7 +1,7 @@
 # repair on the routed layout: the touched nets are routed again, the rest stays
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

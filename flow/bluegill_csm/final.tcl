@@ -14,9 +14,8 @@ set electrical [sta::max_slew_violation_count]
 incr electrical [sta::max_capacitance_violation_count]
 incr electrical [sta::max_fanout_violation_count]
 puts "electrical violations after routing: $electrical"
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical > 0} {
-    source [file join [file dirname [info script]] eco.tcl]
-}
+# the ECO always runs, since the sign-off's own extraction reads slews a little above this one's
+source [file join [file dirname [info script]] eco.tcl]
 
 # checks
 check_placement -verbose

@@ -13,7 +13,7 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 # every switching port meets a buffer, so that the port sees one known cell
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 
