@@ -26,14 +26,21 @@ cells = pya.Layout()
 for gds in gds_files:
     cells.read(gds)
 
-# each cell's drawn layout replaces its LEF view; the SRAMs have none and stay abstract
+# each cell's drawn layout replaces its LEF view
+# The SRAM has no drawn layout in the platform. Its cell keeps its name and outline only, so that chip assembly
+# merges the memory's own layout by name, and none of the abstract's pins or stripes are handed off as drawn metal.
+outline = layout.layer(235, 0)
 missing = []
 for cell in list(layout.each_cell()):
     if cell.cell_index() == top.cell_index():
         continue
     drawn = cells.cell(cell.name)
     if drawn is None:
-        if not re.match(r"fakeram", cell.name) and not cell.name.startswith("VIA"):
+        if re.match(r"fakeram", cell.name):
+            for index in layout.layer_indexes():
+                if index != outline:
+                    cell.shapes(index).clear()
+        elif not cell.name.startswith("VIA"):
             missing.append(cell.name)
         continue
     cell.clear()

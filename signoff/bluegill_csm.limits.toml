@@ -78,3 +78,15 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_lookup_rate_pct"
 min = 70
+
+# outline fixed at RTL freeze: 309.96 x 221.40 um at 53% starting utilization, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min = 68600
+max = 68650
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.39
+max = 1.41

@@ -8,7 +8,7 @@ set sdc_file $::env(FUNC_SDC)
 
 set_thread_count $::env(LAYOUT_THREADS)
 
-foreach library {load netlist checks clock} {
+foreach library {load netlist checks clock pin_access} {
     source [file join [file dirname [info script]] .. lib $library.tcl]
 }
 
@@ -95,6 +95,9 @@ set hold_margin 10
 
 # routing
 set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# the SRAM's signal pins on M4 end 24 nm short of its supply stripes, and the top's wires keep the layer's 40 nm from them
+set macro_pin_layer M4
+set macro_pin_clearance 0.040
 set fill_masters {}
 foreach tag $vt_tags {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -7,6 +7,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/6_eco.drc -droute_end_iter 64 -verbose 1
+pull_back_macro_pin_ends $macro_pin_layer $macro_pin_clearance
 filler_placement $fill_masters
 global_connect
 extract_parasitics -for_timing -ext_model_file $rc_rules
