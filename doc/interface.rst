@@ -145,6 +145,8 @@ grid_loading is cleared and the event grid_done is set. grid_tlast on any other
 beat, or beat 2,047 without it, sets the event grid_error and leaves the grid
 not loaded. The beats after the fault, up to and including the next one with
 grid_tlast, are accepted and discarded, and the next beat is taken as beat 0.
+grid_loading stays set until that last discarded beat has been accepted, so no
+match starts during the discarded tail.
 
 grid_tready is low from the cycle after a match starts until its result is
 written into the result register, and while the core is in reset. Otherwise it

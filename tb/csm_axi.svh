@@ -126,7 +126,7 @@ function automatic void sample_slave();
     if (irq)
       fail("irq high during a cfg reset");
   end
-  if (core_resets > 0 && core_rst_n && now - core_release_at < 3.0 * core_period) begin
+  if (core_resets > 0 && core_rst_n && !test_mode && now - core_release_at < 3.0 * core_period) begin
     if (axil_awready || axil_wready || axil_arready)
       fail("an AXI4-Lite ready is high within three core cycles of the core reset's end");
   end

@@ -85,7 +85,7 @@ task automatic check_settled(string what);
   status_read(status);
   want = '0;
   want[STATUS_LOADED] = grid_loaded_model;
-  want[STATUS_LOADING] = grid_beat != 0 && !grid_discard;
+  want[STATUS_LOADING] = grid_beat != 0 || grid_discard;
   want[STATUS_BUSY] = match_running;
   want[STATUS_PENDING] = config_queue.size() > 0;
   want[STATUS_WAITING] = scans_waiting > 0;

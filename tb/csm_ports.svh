@@ -418,7 +418,7 @@ always @(negedge core_clk) begin
     if (result_valid)
       fail("result_valid high while the core is in reset");
   end
-  if (core_rst_n && core_resets > 0 && now - core_release_at < 3.0 * core_period) begin
+  if (core_rst_n && core_resets > 0 && !test_mode && now - core_release_at < 3.0 * core_period) begin
     if (point_ready)
       fail("point_ready high within three core cycles of the core reset's end, before its synchronizer can release");
     if (grid_tready)

@@ -358,6 +358,41 @@ task automatic test_resets();
     check_settled("cfg reset mid-read");
     reg_write(REG_IRQ_ENABLE, 32'h0);
   end
+
+  // core reset in the discarded tail of an overlong load: the next beat is beat 0
+  queue_grid(-1, 1);
+  queue_grid_beats(9, 0);
+  wait_grid_sent(6000);
+  if (!grid_discard)
+    fail("bench: the overlong load should still be in its discarded tail");
+  check_loading("overlong load, in its discarded tail");
+  core_reset_cycle(phase[p], phase[q], 4);
+  recover_after_core_reset(64, 4, "core reset in a discarded tail");
+
+  // core reset with test_mode at 1, so the pin reaches the logic directly
+  @(posedge core_clk);
+  #(core_period / 4.0);
+  test_mode = 1'b1;
+  @(posedge core_clk);
+  #(core_period / 4.0);
+  if (!point_ready || !grid_tready)
+    fail("test_mode: a ready output fell when test_mode rose with both reset pins high");
+  wait_core(4);
+  core_reset_assert(phase[q] * core_period);
+  @(posedge core_clk);
+  #(core_period / 4.0);
+  if (point_ready || grid_tready)
+    fail("test_mode: a ready output still high one core cycle after core_rst_n fell");
+  wait_cfg(3);
+  core_reset_release(phase[p] * core_period);
+  repeat (2) @(posedge core_clk);
+  #(core_period / 4.0);
+  if (!point_ready || !grid_tready)
+    fail($sformatf("test_mode: point_ready %b and grid_tready %b two core cycles after core_rst_n rose, expected both high",
+                   point_ready, grid_tready));
+  wait_core(8);
+  test_mode = 1'b0;
+  recover_after_core_reset(64, 4, "core reset in test_mode");
 endtask
 
 // writes and events across the half-rate crossing
@@ -881,6 +916,11 @@ task automatic test_edges();
   wait_grid_sent(6000);
   expect_no_result(500);
   check_settled("grid_tlast missing");
+  queue_grid(-1, 1);
+  queue_grid(-1, 0);
+  wait_grid_sent(10000);
+  expect_no_result(500);
+  check_settled("grid_tlast missing, then a tail as long as a whole load");
   csm_scene::grid_rooms();
   queue_grid(-1, 0);
   wait_results(earlier + 1, 40000);
