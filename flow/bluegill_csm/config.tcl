@@ -90,8 +90,9 @@ set tree_skew 50
 set sink_cluster_size 20
 set max_insertion 350
 set max_skew 80
-set setup_margin 0
-set hold_margin 10
+# the sign-off's extraction reads hold about 3 ps below the flow's, so repair keeps margins on both checks
+set setup_margin 10
+set hold_margin 15
 
 # routing
 set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
