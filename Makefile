@@ -44,12 +44,13 @@ $(BUILD)/logs:
 synth: $(BUILD)/1_synth.v
 
 # sign-off
-# the project's own checks run even where the sign-off fails, and either failure fails the target
+# the hand-off views and the project's own checks run even where the sign-off fails, and any failure fails the target
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds
 	status=0; \
 	$(SIGNOFF) || status=1; \
 	$(CHECK_PLACED) --def $(BUILD)/6_final.def || status=1; \
 	$(CELL_REPORT) || status=1; \
+	make --no-print-directory views || status=1; \
 	make --no-print-directory checks-all || status=1; \
 	exit $$status
 

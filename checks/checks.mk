@@ -32,12 +32,16 @@ CHECKS_SCAN_NETLIST ?= $(CHECKS_FINAL_NETLIST)
 CHECKS_SCAN_OFF_CHAIN ?= u_resets.u_*_sync.*
 CHECKS_POWER_NETLIST ?= $(CHECKS_FINAL_NETLIST)
 CHECKS_POWER_DEF ?= $(CHECKS_FINAL_DEF)
+# CHECKS_POWER_TABLE=doc/power_table.rst with CHECKS_POWER_RUN=NAME rewrites the document's table
+CHECKS_POWER_TABLE ?= $(CHECKS_BUILD)/power/table.rst
+CHECKS_POWER_RUN ?=
+CHECKS_VIEWS ?= build/views
 CHECKS_SIM_ENV = $(if $(SIM),SIM=$(SIM))
 
-CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift power
+CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift power views
 CHECKS_RUN = $(CHECKS_PYTHON) -B checks
 
-.PHONY: checks-all checks-selftest $(addprefix check-,$(CHECKS_NAMES))
+.PHONY: checks-all checks-selftest check-views-fault $(addprefix check-,$(CHECKS_NAMES))
 
 check-clock-gating:
 	$(CHECKS_RUN)/clock_gating.py --netlist $(CHECKS_GATING_NETLIST) --lib $(CHECKS_LIBS)
@@ -75,7 +79,18 @@ check-power:
 	else netlist=$(CHECKS_SYNTH_NETLIST); layout=; echo "no $(CHECKS_POWER_NETLIST): the synthesized netlist stands in"; fi; \
 	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/power.py --netlist $$netlist \
 	    $${layout:+--def $$layout} $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --sdc $(CHECKS_SDC) \
-	    --platform $(CHECKS_PLATFORM) --simulate tools/simulate --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/power
+	    --platform $(CHECKS_PLATFORM) --simulate tools/simulate --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/power \
+	    --gating-target 90 --table $(CHECKS_POWER_TABLE) $(if $(CHECKS_POWER_RUN),--run-name "$(CHECKS_POWER_RUN)")
+
+# the hand-off views as chip integration reads them; make views writes them from the final layout
+check-views:
+	$(CHECKS_RUN)/views.py --views $(CHECKS_VIEWS) --layout $(CHECKS_LAYOUT)/6_final.odb \
+	    --platform $(CHECKS_PLATFORM) --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/views
+
+# a copy of the views with one setup arc shifted and one pin direction flipped must fail the check
+check-views-fault:
+	$(CHECKS_RUN)/tests/views_fault.py --views $(CHECKS_VIEWS) --out $(CHECKS_BUILD)/views_fault -- \
+	    $(CHECKS_PYTHON) -B checks/views.py --platform $(CHECKS_PLATFORM) --jobs $(CHECKS_JOBS) --show 1000
 
 checks-all:
 	@passed=0; failed=0; \

@@ -26,8 +26,13 @@ proc measure {} {
         read_spef $spef
         set source "read from $spef"
     } elseif {$routed > 0} {
+        # the extraction in memory leaves out most coupling capacitance, which a SPEF read back keeps
         extract_parasitics -ext_model_file [required CHECK_RULES]
-        set source "extracted from the routing of $routed nets"
+        set spef [required CHECK_OUT].spef
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
+        set source "extracted from the routing of $routed nets and read back from a SPEF"
     } else {
         estimate_parasitics -placement
         set source "estimated from placement (no routing in the DEF)"

@@ -32,8 +32,14 @@ proc measure {} {
         read_spef [optional CHECK_SPEF]
         set source "read from [optional CHECK_SPEF]"
     } elseif {$routed > 0} {
+        # Switching power from the extraction in memory came out at about half of the same extraction read back
+        # from a SPEF, which counts the coupling capacitance as the sign-off does. So it goes through a SPEF.
         extract_parasitics -ext_model_file [required CHECK_RULES]
-        set source "extracted from the routing of $routed nets"
+        set spef [required CHECK_OUT].spef
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
+        set source "extracted from the routing of $routed nets and read back from a SPEF"
     } elseif {[optional CHECK_DEF] ne ""} {
         estimate_parasitics -placement
         set source "estimated from placement (no routing in the DEF)"

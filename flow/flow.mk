@@ -91,7 +91,8 @@ layout-clean:
 # hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and the SDC of each mode
 VIEWS_DIR ?= build/views
 # the timing models come from the functional SDC less its driving cells, which would otherwise count into every arc
-VIEW_SDC := $(VIEWS_DIR)/view.sdc
+VIEW_SDC := $(WORK_DIR)/view.sdc
+# the SDC of each mode is written with the reference pins that the sign-off helper chose, so that it stands alone
 
 .PHONY: views
 views: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
@@ -102,6 +103,10 @@ views: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
 	        $(PNR) -no_splash -exit $(FLOW_SCRIPTS)/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+	    VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
+	        $(PNR) -no_splash -exit $(FLOW_SCRIPTS)/views_sdc.tcl > $(LOGS)/views_$$mode.sdc.log 2>&1 \
+	        || { tail -20 $(LOGS)/views_$$mode.sdc.log; exit 1; }; \
+	done
 	cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/$(LAYOUT_DESIGN).gds
-	cp constraints/$(LAYOUT_DESIGN).func.sdc constraints/$(LAYOUT_DESIGN).shift.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)

@@ -201,6 +201,22 @@ set_output_delay -clock cfg_clk 100 [get_ports axil_awready]
 """
 
 
+def power_stale_layout(path):
+    """The power example's layout as an earlier netlist named it: the same ports, its cells named otherwise."""
+    cells = [("tie_cell", "TIEHIx1_ASAP7_75t_L", 0.54, 0.27)]
+    nets = {"clk": [("PIN", "clk")], "rst_n": [("PIN", "rst_n")], "high": [("tie_cell", "H")]}
+    for index in range(8):
+        name = f"state_{index}"
+        cells.append((name, "DFFASRHQNx1_ASAP7_75t_L", 1.08 + 2.16 * index, 0.54))
+        nets["clk"].append((name, "CLK"))
+        nets["rst_n"].append((name, "RESETN"))
+        nets["high"].append((name, "SETN"))
+        nets[f"q[{index}]"] = [("PIN", f"q[{index}]"), (name, "QN"), (name, "D")]
+    pins = [("clk", "INPUT", 0.0, 0.5), ("rst_n", "INPUT", 0.0, 1.0)]
+    pins += [(f"q[{index}]", "OUTPUT", 1.08 + 2.16 * index, 2.7) for index in range(8)]
+    def_layout(path, (19.44, 2.7), cells, nets, pins)
+
+
 def utilization_layout(path, die, share):
     count = int(round(share * die[0] * die[1] / (0.162 * 0.27)))
     per_row = int(die[0] / 0.162)
@@ -232,6 +248,7 @@ def main():
     for name, text in files.items():
         with open(os.path.join(args.out, name), "w") as handle:
             handle.write(text)
+    power_stale_layout(os.path.join(args.out, "power_stale.def"))
     clock_layout(os.path.join(args.out, "clock_good.def"), 2)
     clock_layout(os.path.join(args.out, "clock_bad.def"), 60)
     utilization_layout(os.path.join(args.out, "floorplan_good.def"), (7.56, 5.4), 0.53)

@@ -64,6 +64,9 @@ def cases(args):
         ("power good", power + ["--ratio", "idle=150", "partial=150", "--out", f"{work}/power_good"], True, None),
         ("power bad", power + ["--out", f"{work}/power_bad"], False,
          r"miss: idle is 100\.0% of full load.*miss: partial is 100\.0% of full load"),
+        ("power stale layout", power + ["--def", f"{inputs}/power_stale.def", "--ratio", "idle=150", "partial=150",
+                                        "--out", f"{work}/power_stale"], False,
+         r"miss: workload: only \d+\.\d% of pins annotated from the trace"),
         ("power missing", power + ["--netlist", f"{inputs}/absent.v", "--out", f"{work}/power_absent"], False,
          r"missing netlist"),
     ]
