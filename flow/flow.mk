@@ -82,7 +82,7 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMPS)/gds.sum
 
 $(LAYOUT_DIR)/$(LAYOUT_DESIGN).png: $(STAMPS)/picture.sum
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACEMENT_PICTURE=$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placement.png $(OPENROAD) -no_splash -exit flow/picture.tcl \
 	    > $(LOGS)/6_picture.log 2>&1 || { tail -20 $(LOGS)/6_picture.log; exit 1; }
 
 layout-clean:

@@ -8,3 +8,9 @@ read_def $::env(LAYOUT_DIR)/6_final.def
 
 # cells and signal wires, without the supply mesh over them
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+
+# placement alone, where the SRAMs and the standard-cell rows can be told apart; cells under a pixel are not drawn
+if {[info exists ::env(PLACEMENT_PICTURE)]} {
+    save_image -width 3200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PLACEMENT_PICTURE)
+}

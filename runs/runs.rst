@@ -8,10 +8,12 @@ R01    6272a99   synthesis    0 (est.)  -        -         -         -          
 R02    87a396c   routed       -186 ps   -552 ps  +10 ps    1 gcell   router 0   -
 R03    d4987f9   sign-off     +30.5 ps  0        +9.0 ps   0         388        8,341 um2
 R05    ed2fe19   sign-off     +37.1 ps  0        +8.5 ps   0         320        8,282 um2
-R06    HEAD      routed       +28.8 ps  0        +10.0 ps  0         not run    -
+R06    c3c3051   routed       +28.8 ps  0        +10.0 ps  0         not run    -
+R07    8dcc71b   sign-off     +45.5 ps  0        +12.5 ps  0         0          8,502 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
-WNS and hold of R03 and R05 are the sign-off's, with extracted parasitics and 5%
+WNS and hold of R03, R05 and R07 are the sign-off's, with extracted parasitics and 5%
 OCV; R02 and R06 are the flow's own. DRC counts markers beyond the stock rules
 in the sampled windows. Records: ``r01_first_synthesis.rst``,
-``r02_first_layout.rst``, ``r03_first_signoff.rst``, ``r05_second_signoff.rst``.
+``r02_first_layout.rst``, ``r03_first_signoff.rst``, ``r05_second_signoff.rst``,
+``r07_closure.rst``.
