@@ -1,79 +1,163 @@
 Integration notes
 =================
 
-Bluegill-CSM is delivered as one hard macro, ``bluegill_csm``, with the views
-that ``make views`` writes into ``build/views/``:
+Bluegill-CSM is delivered as one hard macro, ``bluegill_csm``, of 309.96 by
+221.40 um. ``make views`` writes its views from the final layout into
+``build/views/``. Figures below come from the layout of commit 8dcc71b (sign-off
+run R07) unless another run is named.
+
+Views
+-----
 
 =========================  ===================================================
-View                       Contents
+View                       Contents and how it is made
 =========================  ===================================================
-``bluegill_csm.gds``       layout, standard cells as instances; the ten
-                           fakeram7_256x256 cells are left as the kit's
-                           abstracts and must be replaced by the memory
-                           supplier's layout at chip assembly
-``bluegill_csm.lef``       abstract, with every used layer blocked over the
-                           die and pins on the edges
+``bluegill_csm.gds``       the merged layout: standard cells as instances of
+                           the kit's cells, the router's wires and vias, and
+                           each fakeram7_256x256 as an empty cell of that name
+                           with its outline only (see below)
+``bluegill_csm.lef``       abstract written from the final database, with
+                           every used layer blocked over the die, pins on the
+                           edges and the VDD and VSS straps on M9
 ``bluegill_csm_slow.lib``  timing model at SS, 0.63 V, 100 C
 ``bluegill_csm_fast.lib``  timing model at FF
-``bluegill_csm.v``         routed netlist
-``bluegill_csm.spef``      extracted parasitics of the routed netlist
-``*.func.sdc``,            constraints of the functional and the scan shift
-``*.shift.sdc``            modes
+``bluegill_csm.v``         routed netlist, scan chains included
+``bluegill_csm.spef``      parasitics extracted from the routing
+``bluegill_csm.func.sdc``  functional mode constraints, stand-alone
+``bluegill_csm.shift.sdc`` scan shift constraints, stand-alone
 =========================  ===================================================
 
-Each timing model is written in a session that loads only its own corner, from
-the functional constraints less their driving cells, so that the port driver
-does not count into the arcs. The SRAMs have a typical view only, so every
-figure of these models that passes through an SRAM is an estimate.
+Each timing model is written in a session that loads only its own corner, so
+that the fast model never carries slow delays. The constraints used for the
+models leave out the functional SDC's driving cells, which would otherwise
+count into every arc. The SRAMs have a typical view only, so every figure of
+these models that passes through an SRAM is an estimate.
 
-Placement and pins
-------------------
+The project's SDCs take the port budgets from the mean clock arrival at the
+port registers, which a procedure of the sign-off installation computes once
+the tree is built. Chip integration does not have it, so the hand-off SDCs are
+written from the final timing session with each such call replaced by the
+register it picked, as ``-reference_pin`` of the input and output delays:
 
-The die is 309.96 by 221.40 um. Point input and result pins are on the west
-edge, facing the point filter and the pose engine. The grid stream, AXI4-Lite
-and interrupt pins are on the north edge. Clocks, resets, scan_en, test_mode
-and the scan ports are on the south edge. Signal pins and wiring use M1 to M7.
-M8 and M9 carry power only, and the M9 straps (1.6 um wide, 21.6 um pitch) are
-the block's VDD and VSS pins. The parent drops its own straps onto them.
+=====  ========  ==================================================  =================  =================
+Mode   Clock     Reference register (clock pin)                      SS: pin / mean     FF: pin / mean
+=====  ========  ==================================================  =================  =================
+func   core_clk  ``u_point_input.g_slot[14].x_value[10]$_DFF_P_``    236.4 / 236.5 ps   152.1 / 151.6 ps
+func   cfg_clk   ``u_axil.rdata_q[21]$_DFF_P_``                      209.8 / 209.7 ps   132.6 / 132.0 ps
+shift  core_clk  ``u_grid_loader.match_busy$_DFFE_PP_``              235.7 / 233.9 ps   147.8 / 148.1 ps
+shift  cfg_clk   ``u_axil.data_full$_DFF_P_``                        205.0 / 205.8 ps   128.5 / 129.2 ps
+=====  ========  ==================================================  =================  =================
+
+In shift mode scan_en holds every clock gate open, and OpenSTA then passes no
+clock edge through a gate, so the shift SDC refers to the nearest register
+behind no gate. The header of each hand-off SDC lists these arrivals.
+
+``make check-views`` reads the LEF and both Liberty models as a macro in a
+small wrapper, as a user would. It holds the 490 signal pins and their
+directions to the netlist and to the GDS labels, and the port timing (input
+setup and hold, clock to output) to the routed block with its SPEF. The
+largest difference was 1.01 ps at SS and 0.56 ps at FF (tolerance 2 ps). The
+hand-off SDCs time the block within 0.54 ps of the mode SDCs in func and
+4.24 ps in shift (tolerance 5 ps). ``make check-views-fault`` shows the check
+failing on a copy with one setup arc shifted by 20 ps and one pin direction
+flipped.
+
+Time the model with propagated clocks. With ideal clocks the timer subtracts
+the model's clock-tree tables (192 to 253 ps at SS) from every check and arc.
+The model's setup and hold checks already hold the block's 5% OCV and the
+SRAM's 10% derate, and its delay arcs hold none: the top applies its own 5%
+cell derate to the macro and nothing to its checks. The models have no hold
+arcs on core_rst_n and cfg_rst_n, whose hold the SDC does not time, and no arcs
+on axil_araddr[1:0], axil_awaddr[1:0] (not connected), scan_en and test_mode
+(held at 0 in the functional mode).
+
+SRAMs in the GDS
+----------------
+
+The platform gives fakeram7_256x256 no drawn layout. The block's GDS references
+each of the ten memories as a cell named ``fakeram7_256x256`` that holds only its
+outline, so that chip assembly merges the memory's own layout by that name. The
+sign-off takes these cells as black boxes drawn from their LEF pins, and checks
+spacing and shorts of the top's metal against them.
+
+The memory's signal pins on M4 end 24 nm short of its own supply stripes (130
+pins on each memory are in line with a stripe). The top's wire into each of
+those pins overlaps it by 8 nm from the outside, so that no metal of the block
+comes within the layer's 40 nm of the memory's stripes. A memory layout
+merged in place of the abstract must match its LEF pins.
+
+Pins
+----
+
+Signal pins are on three edges, on M4 and M6 on the west edge and on M5 and M7
+on the north and south edges:
+
+==========  =====  ==================================================================
+Edge        Pins   Ports
+==========  =====  ==================================================================
+West        102    point_valid, point_ready, point_first, point_last, point_data[31:0],
+                   result_valid, result_ready, result_data[63:0]
+North       366    grid_tvalid, grid_tready, grid_tlast, grid_tdata[255:0], the
+                   AXI4-Lite slave (axil_*), irq
+South       22     core_clk, cfg_clk, core_rst_n, cfg_rst_n, scan_en, test_mode,
+                   scan_in[7:0], scan_out[7:0]
+==========  =====  ==================================================================
+
+The point input and result ports face the point filter and the pose engine on
+the west, and the grid stream and register ports face the DMA and the fabric on
+the north. Signal wiring uses M1 to M7. M8 and M9 carry power only.
 
 Clocks
 ------
 
-core_clk and cfg_clk must come from one root, cfg_clk at half the rate with
-its rising edges on every other core_clk rising edge. The block is timed with
-both clocks created on its pins, and the paths between the domains are timed
-as synchronous. The block's own tree has a mean insertion delay of about
-260 ps at SS (see the README for the measured figure), and the port budgets
-count from that mean arrival: a neighbour whose registers are balanced to the
-same latency meets the specification's external delays (380 ps point input,
-515 ps grid stream, 425 ps result, 940 ps AXI4-Lite and interrupt).
+core_clk runs at 943 ps. cfg_clk must come from the same root at half the rate,
+its rising edges on every other core_clk rising edge, and the block times the
+paths between the two domains as synchronous. Both trees are built inside the
+block. In R07 the mean arrival at the port registers is 237.2 ps at SS,
+181.9 ps at TT and 152.5 ps at FF on core_clk, and 214.8, 164.4 and 136.4 ps
+on cfg_clk. Insertion delay to every flop and SRAM clock pin is at most
+288.9 ps at SS, with 46.2 ps of skew (``make check-clock-tree``).
+
+The port budgets of the specification (380 ps point input, 515 ps grid stream,
+425 ps result, 940 ps AXI4-Lite and interrupt) count from that mean arrival.
+A neighbour whose port registers are balanced to the same insertion delay at
+each corner meets them. The port registers inside the block lie within 18.6 ps
+of the mean on core_clk and 4.1 ps on cfg_clk (R07, func, SS).
 
 Resets
 ------
 
-core_rst_n and cfg_rst_n are asynchronous at the pins and synchronized inside
-on both edges. They may be asserted at any time and in either order. A core
-reset alone first closes the AXI4-Lite slave and then resets the core, so the
-fabric never sees a write answered and lost. The senders on the point and grid
-ports must restart at a scan's first point and at a grid's first beat after a
-core reset, as the interface specification describes.
+core_rst_n and cfg_rst_n are asynchronous at the pins and are synchronized
+inside on both edges. They can be asserted at any time and in either order. A
+core reset alone first closes the AXI4-Lite slave and then resets the core, so
+the fabric never sees a write answered and lost. The senders on the point and
+grid ports must restart at a scan's first point and at a grid's first beat
+after a core reset, as the interface specification describes. Both reset pins
+are timed by a maximum delay of one core period (943 ps) to their synchronizers
+in the functional mode, with no clock latency counted.
 
 Test
 ----
 
-scan_en shifts eight chains: scan_in[0..6] to scan_out[0..6] on core_clk and
-scan_in[7] to scan_out[7] on cfg_clk, at 100 MHz. The chains are stitched by
-placement, so their order follows the layout and is written into the routed
-netlist. The kit's scan flop has only an inverted output, so a chain may
-invert from input to output; ``make check-scan-shift`` reports each chain's
-length and polarity. test_mode
-bypasses the reset synchronizers for capture, and scan_en opens every clock
-gate.
+scan_en shifts eight chains: scan_in[0] to scan_in[6] through chains of 1,149
+or 1,150 flops on core_clk to scan_out[0] to scan_out[6], and scan_in[7] through
+101 flops on cfg_clk to scan_out[7]. Shift runs at 100 MHz on both clocks, as
+the shift SDC states. The chains are stitched by placement, so their order
+follows the layout and is written into the routed netlist. The kit's scan flop
+has only an inverted output, so chains 0, 3 and 7 invert from input to output
+(``make check-scan-shift``). The four reset synchronizer flops are on no chain.
+test_mode bypasses the reset synchronizers for capture, and scan_en opens
+every clock gate.
 
 Power
 -----
 
-The static drop inside the block is measured with every M9 strap fed and each
-SRAM at 3 mW. The specification's 3% per rail is shared between the block and
-the parent's grid, so the parent keeps its own drop to the block's pins within
-3% less the block's figure in the README.
+VDD and VSS are the block's M9 straps (1.6 um wide at a 21.6 um pitch), which
+the parent's grid lands on. With every strap fed and each SRAM drawing 3 mW,
+the block's own static drop is 0.79% on VDD and 0.75% on VSS (R07), so it uses
+about a quarter of the specification's 3% per rail. The parent must keep the
+drop of its own grid to the block's pins within 2.2%.
+
+Cell power at TT with the testbench's own activity is 11.79 mW at full load,
+1.55 mW idle and 3.69 mW at partial load (``doc/power_table.rst``); the ten
+SRAMs add about 29.8 mW by their typical view, an estimate.

@@ -354,7 +354,7 @@ Sizes and budgets
 ===============  ===========================================================
 Item             Plan
 ===============  ===========================================================
-Cells            about 48,000 planned; 42,043 after synthesis at 8 lanes (commit ed2fe19)
+Cells            about 48,000 planned; 42,033 standard cells and ten SRAMs after synthesis at 8 lanes (R07)
 Flops            8,153 after synthesis (planned about 6,500), with 60 coarse bounds
 Macros           ten fakeram7_256x256, 27,930 um2
 Lookup rate      86% in the model at 8 lanes, 70% required at the bench

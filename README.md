@@ -6,41 +6,57 @@ a window of 16 by 16 cell offsets around the prior pose by depth-first branch-an
 max-pooled grid levels. It is one flat hard macro in ASAP7 with ten fakeram7_256x256 SRAMs, timed
 at 943 ps on the core clock.
 
-The block is **not signed off**. The last whole sign-off run (R05, commit ed2fe19)
-failed drc (SRAM pin-edge markers, listed in `signoff/pending`) and one electrical
-pin, which the confirmation run R06 cleared; every other check passed. The
-`signoff` command installed on the machine is the project's sign-off and is
-needed to judge it; only SIGNOFF PASS counts.
+The block is **signed off**: the whole sign-off run R07 on commit 8dcc71b gave SIGNOFF PASS
+with every check that applies to it, and its figures are recorded in `runs/signoff.csv`. The
+`signoff` command installed on the machine is the project's sign-off and is needed to judge the
+block; only SIGNOFF PASS counts. The run records are in `runs/` (see `runs/r07_closure.rst`).
 
-RTL freeze: commit ed2fe19. The frozen netlist (42,033 cells, 5,980 um2 of cells
-before scan) gives a core of 305.64 x 217.08 um and a die of 309.96 x 221.40 um
-(1.400:1) at 52.6% starting utilization, as derived in `doc/plan.rst`.
+RTL freeze: commit ed2fe19. The frozen netlist (42,033 standard cells and the ten SRAMs after
+synthesis, R07) gives a core of 305.64 x 217.08 um and a die of 309.96 x 221.40 um (1.400:1) at
+52.6% starting utilization, as derived in `doc/plan.rst`.
 
-![layout](doc/layout.png)
+![layout: ten SRAMs (green) around the standard-cell area](doc/layout.png)
 
 ## Targets
 
+Figures come from the layout of commit 8dcc71b: the sign-off run R07, and the project's own checks
+(`make checks-all`) on the same layout.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 943 ps | setup +37.1 ps func, +2.04 ns shift | R05 sign-off |
-| Hold at FF | met | +8.5 ps | R05 sign-off |
-| Configuration clock | 1886 ps, edge-aligned | timed with core_clk, met | R05 |
-| Insertion and skew, every flop and SRAM clock pin | at most 350 ps, 80 ps | 186.9 ps, 48.2 ps at SS | R06, `make check-clock-tree` |
-| Port registers against mean arrival | 5% or 30 ps | 30.3 ps | R05 sign-off |
-| Lookup rate, sustained workload | at least 70% | 74% | R05 bench |
-| Cells | about 48,000 (ceiling 96,000) | 42,033 after synthesis, 56,638 placed | R05 |
-| SLVT share | at most 35% | 6.9% | R06, `make check-vt-mix` |
-| Flops behind clock gates | at least 90% | 99.7% | R06, `make check-clock-gating` |
-| Idle and partial power against full load | at most 15%, 40% | 13.2%, 31.3% (8.98 mW full load, estimate) | R06, `make check-power` |
-| Outline | about 1.4:1, 53% starting | 1.400:1, 52.6% | R06, `make check-utilization` |
-| Static IR drop per rail | at most 3% | 0.64% (every M9 strap fed) | R05 sign-off |
-| Layers | signals M1-M7, M8-M9 power | met | R05 routing, `make checks` |
-| DRC | no class beyond a stock block's | 320 M4.S.2 markers at SRAM pins | R05, open |
-| Scan | full scan, 8 chains | 8 chains shift | R06, `make check-scan-shift` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 943 ps | setup +45.5 ps func, output setup +2,016 ps shift | R07 sign-off |
+| Hold at FF | met | +12.5 ps | R07 sign-off |
+| Configuration clock | 1886 ps, edge-aligned | timed with core_clk, met | R07 sign-off |
+| Insertion and skew, every flop and SRAM clock pin | at most 350 ps, 80 ps | 288.9 ps, 46.2 ps at SS | R07, `make check-clock-tree` |
+| Port registers against mean arrival | larger of 5% and 30 ps | 18.6 ps core_clk, 4.1 ps cfg_clk (func, SS) | R07 sign-off |
+| Lookup rate, sustained workload | at least 70% | 74% | R07 bench |
+| Cells | about 48,000 (ceiling 96,000) | 42,033 after synthesis, 58,956 placed (fill and taps apart) | R07 |
+| SLVT share | at most 35% | 5.3% | R07, `make check-vt-mix` |
+| Flops behind clock gates | at least 90% | 99.7% | R07, `make check-clock-gating` |
+| Idle and partial power against full load | at most 15%, 40% | 13.1%, 31.3% of 11.79 mW full-load cell power at TT | R07, `make check-power` (`doc/power_table.rst`) |
+| Outline | about 1.4:1, 53% starting | 1.400:1, 52.6% | R07, `make check-utilization` |
+| Static IR drop per rail | at most 3% | 0.79% VDD, 0.75% VSS | R07 sign-off |
+| Layers | signals M1-M7, M8-M9 power | met | R07 sign-off routing |
+| DRC | no class beyond a stock block's | none in 319 of 713 windows (six draws) | R07 and seeds 1-5 |
+| LVS | clean | clean, SRAMs as black boxes | R07 sign-off |
+| Scan | full scan, 8 chains | 8 chains shift | R07, `make check-scan-shift` |
 
-Figures that pass through an SRAM rest on its typical-only view and are
-estimates. The block has one level, so there is no flat timing across a
-hierarchy.
+Figures that pass through an SRAM rest on its typical-only view and are estimates. The block has
+one level, so there is no flat timing across a hierarchy.
+
+## Open items
+
+* DRC was checked on 319 of the die's 713 windows of 10 um, in the sign-off's draw and five more
+  seeds. The windows never drawn are mostly over the SRAMs' interiors and at the die's edges.
+* Two mutants of the control set survive in R07 (`csm_search.sv:340`, `csm_rotator.sv:217`), and a
+  third (`csm_search.sv:447`) in other draws. None can change an output; the reasons are in
+  `runs/r07_closure.rst`.
+* The sign-off's RTL comparison rests 260 of 27,238 compare points (the score adders'
+  partial sums) on 20,000 random cycles rather than a proof.
+* The lookup rate is 74% at the bench against 86% in the throughput model, whose lookup pipeline is
+  shorter than the RTL's.
+* The SRAM views are typical only, and the shift-mode hand-off SDC agrees with the mode SDC within
+  4.24 ps against a 5 ps tolerance.
 
 ## Building
 
@@ -56,10 +72,12 @@ The flow is driven by make from the project's root. Each stage writes to `build/
 | `make checks` | the placed layout held to the floorplan and scan targets |
 | `make bench` | the testbench on the RTL |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make checks-all` | the project's own checks on the final layout (gating, Vt mix, utilization, clock tree, four-state, scan shift, power, views) |
 | `make signoff` | the whole sign-off on the final layout, then the project's own checks |
 | `make model` | the reference model's tests |
 
 The tools that run each step, and their versions, are listed in [tools/README.rst](tools/README.rst).
+The hand-off views and how chip integration uses them are described in `doc/integration.rst`.
 
 ## Testing
 
