@@ -156,6 +156,18 @@ Before that they left out most coupling capacitance, and gave 186.9 ps of
 insertion and 8.98 mW of full-load power on R06. Those two figures were wrong
 and are superseded here.
 
+Power. The project's full-load figure (8.98 mW on R06) and the sign-off's cell
+power on its workload (11.9 mW at TT) differed through the parasitics alone.
+Both use the workload run at TT with both clocks at their periods, and the
+whole run against the workload window moved the project's figure by under
+0.2 mW. The extraction in memory gave 2.97 mW of switching power where the
+same extraction read back from a SPEF gives 5.48 mW, and with the sign-off's
+own SPEF every cell type's switching power equals the sign-off's. The
+0.3 mW of internal power still between the two (11.61 against 11.92 mW over
+the whole run) comes from the two simulators' activity and was not examined
+further. The ratios use the project's figures, all three measured the same
+way in their windows: 11.79 mW full load, 1.55 mW idle and 3.69 mW partial.
+
 Not run or open
 ---------------
 
