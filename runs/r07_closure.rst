@@ -89,10 +89,15 @@ Seed  Windows     New      Seen so far  Result       Run time
 3     143         25       267          pass, 0      1,080 s at -j 4
 4     143         27       294          pass, 0      988 s at -j 4
 5     143         25       319          pass, 0      1,050 s at -j 4
+6     143         17       336          pass, 0      1,444 s at -j 3
+7     143         14       350          pass, 0      1,362 s at -j 3
+8     143         17       367          pass, 0      1,420 s at -j 3
+9     143         12       379          pass, 0      1,402 s at -j 3
 ====  ==========  =======  ===========  ===========  ============================
 
 ``scripts/drc_windows.py`` maps each run's window files to the die's grid and
-gives these counts. 394 windows were never drawn: the draw seldom picks
+gives these counts. Seeds 1 to 5 ran in two queues beside other runs and seeds 6 to
+9 four at a time, about 1 hour 45 minutes of wall time in all. 334 windows were never drawn: the draw seldom picks
 windows with few signal wires, which are mostly over the SRAMs' interiors and
 at the die's left and right edges. No marker beyond the stock rules was found
 in any draw. The stock rules' markers (88,416 in R07) are not judged. Among
@@ -171,7 +176,7 @@ way in their windows: 11.79 mW full load, 1.55 mW idle and 3.69 mW partial.
 Not run or open
 ---------------
 
-* 394 of the 713 DRC windows have not been checked by any draw.
+* 334 of the 713 DRC windows have not been checked by any draw.
 * The SRAMs have a typical view only, so every figure through an SRAM (its
   read path, its hold and its power) is an estimate.
 * The shift-mode hand-off SDC agrees with the mode SDC within 4.24 ps at SS,

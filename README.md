@@ -37,7 +37,7 @@ Figures come from the layout of commit 8dcc71b: the sign-off run R07, and the pr
 | Outline | about 1.4:1, 53% starting | 1.400:1, 52.6% | R07, `make check-utilization` |
 | Static IR drop per rail | at most 3% | 0.79% VDD, 0.75% VSS | R07 sign-off |
 | Layers | signals M1-M7, M8-M9 power | met | R07 sign-off routing |
-| DRC | no class beyond a stock block's | none in 319 of 713 windows (six draws) | R07 and seeds 1-5 |
+| DRC | no class beyond a stock block's | none in 379 of 713 windows (ten draws) | R07 and seeds 1-9 |
 | LVS | clean | clean, SRAMs as black boxes | R07 sign-off |
 | Scan | full scan, 8 chains | 8 chains shift | R07, `make check-scan-shift` |
 
@@ -46,7 +46,7 @@ one level, so there is no flat timing across a hierarchy.
 
 ## Open items
 
-* DRC was checked on 319 of the die's 713 windows of 10 um, in the sign-off's draw and five more
+* DRC was checked on 379 of the die's 713 windows of 10 um, in the sign-off's draw and nine more
   seeds. The windows never drawn are mostly over the SRAMs' interiors and at the die's edges.
 * Two mutants of the control set survive in R07 (`csm_search.sv:340`, `csm_rotator.sv:217`), and a
   third (`csm_search.sv:447`) in other draws. None can change an output; the reasons are in
