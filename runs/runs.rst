@@ -10,10 +10,11 @@ R03    d4987f9   sign-off     +30.5 ps  0        +9.0 ps   0         388        
 R05    ed2fe19   sign-off     +37.1 ps  0        +8.5 ps   0         320        8,282 um2
 R06    c3c3051   routed       +28.8 ps  0        +10.0 ps  0         not run    -
 R07    8dcc71b   sign-off     +45.5 ps  0        +12.5 ps  0         0          8,502 um2
+R08    d568fd9   release      +45.5 ps  0        +12.5 ps  0         0          8,502 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
-WNS and hold of R03, R05 and R07 are the sign-off's, with extracted parasitics and 5%
+WNS and hold of R03, R05, R07 and R08 are the sign-off's, with extracted parasitics and 5%
 OCV; R02 and R06 are the flow's own. DRC counts markers beyond the stock rules
 in the sampled windows. Records: ``r01_first_synthesis.rst``,
 ``r02_first_layout.rst``, ``r03_first_signoff.rst``, ``r05_second_signoff.rst``,
-``r07_closure.rst``.
+``r07_closure.rst``, ``r08_release.rst``.

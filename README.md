@@ -11,6 +11,10 @@ with every check that applies to it, and its figures are recorded in `runs/signo
 `signoff` command installed on the machine is the project's sign-off and is needed to judge the
 block; only SIGNOFF PASS counts. The run records are in `runs/` (see `runs/r07_closure.rst`).
 
+**Release 1.0** is commit d568fd9 (tag `v1.0`). From a clean checkout with an empty build folder,
+`make signoff` and `signoff run signoff/bluegill_csm.toml --release` both gave SIGNOFF PASS, with
+every figure equal to R07's (`runs/r08_release.rst`).
+
 RTL freeze: commit ed2fe19. The frozen netlist (42,033 standard cells and the ten SRAMs after
 synthesis, R07) gives a core of 305.64 x 217.08 um and a die of 309.96 x 221.40 um (1.400:1) at
 52.6% starting utilization, as derived in `doc/plan.rst`.
