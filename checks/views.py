@@ -328,7 +328,7 @@ def check(args):
                          "run make views")
     for text in (open(files[f"sdc_{mode}"]).read() for mode in args.modes):
         if re.search(r"^\s*source\b|at_mean_arrival|mean_clock_arrival", text, re.M):
-            readers.fail("a hand-off SDC still calls the sign-off helper")
+            readers.fail("a hand-off SDC still calls the sign-off procedure")
     sources = {mode: readers.need_file(os.path.join(args.constraints, f"{args.design}.{mode}.sdc"), "mode SDC")
                for mode in args.modes}
 
@@ -358,7 +358,7 @@ def check(args):
                      CHECK_SPEF=files["spef"])
         sessions[f"block_{corner}"] = dict(block, CHECK_ROLE="block", CHECK_PORT_SDC=block_sdc,
                                            CHECK_CONSTANT=constant)
-        # The mode SDC is timed as the sign-off times it, in a session with the layout's LEFs, where the helper can
+        # The mode SDC is timed as the sign-off times it, in a session with the layout's LEFs, where the procedure can
         # tell the SRAMs from registers. The hand-off SDC is timed from the netlist alone, as chip integration may.
         for mode in args.modes:
             sessions[f"sdc_{mode}_{corner}_source"] = dict(block, CHECK_ROLE="constraints", CHECK_SDC=sources[mode],

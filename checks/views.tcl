@@ -99,7 +99,7 @@ proc measure {} {
         if {$role eq "block"} {
             port_timing $out
         } elseif {$role eq "constraints"} {
-            # the sign-off helper, where the SDC sources it, picks its reference pins only once the tree is built
+            # the sign-off procedure, where the SDC sources it, picks its reference pins only once the tree is built
             set ::clock_tree_built 1
             with_output_to_variable messages { read_sdc [required CHECK_SDC] }
             puts $out "WARNINGS [regexp -all -line {^(\[WARNING STA-\d+\]|Warning \d+:)} $messages]"

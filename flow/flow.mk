@@ -92,7 +92,7 @@ layout-clean:
 VIEWS_DIR ?= build/views
 # the timing models come from the functional SDC less its driving cells, which would otherwise count into every arc
 VIEW_SDC := $(WORK_DIR)/view.sdc
-# the SDC of each mode is written with the reference pins that the sign-off helper chose, so that it stands alone
+# the SDC of each mode is written with the reference pins that the sign-off procedure chose, so that it stands alone
 
 .PHONY: views
 views: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds

@@ -95,7 +95,7 @@ foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
     }
 }
 
-# The mode's SDC sources a helper of the sign-off installation, which chip integration does not have. The helper's
+# The mode's SDC sources a procedure of the sign-off installation, which chip integration does not have. The procedure's
 # calls are replaced by the reference pins chosen here, and the rest of the file is kept as written.
 set channel [open $source_sdc]
 set lines [split [string trimright [read $channel] \n] \n]
