@@ -26,27 +26,41 @@ synthesis, R07) gives a core of 305.64 x 217.08 um and a die of 309.96 x 221.40 
 Figures come from the layout of commit 8dcc71b: the sign-off run R07, and the project's own checks
 (`make checks-all`) on the same layout.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 943 ps | setup +45.5 ps func, output setup +2,016 ps shift | R07 sign-off |
-| Hold at FF | met | +12.5 ps | R07 sign-off |
-| Configuration clock | 1886 ps, edge-aligned | timed with core_clk, met | R07 sign-off |
-| Insertion and skew, every flop and SRAM clock pin | at most 350 ps, 80 ps | 288.9 ps, 46.2 ps at SS | R07, `make check-clock-tree` |
-| Port registers against mean arrival | larger of 5% and 30 ps | 18.6 ps core_clk, 4.1 ps cfg_clk (func, SS) | R07 sign-off |
-| Lookup rate, sustained workload | at least 70% | 74% | R07 bench |
-| Cells | about 48,000 (ceiling 96,000) | 42,033 after synthesis, 58,956 placed (fill and taps apart) | R07 |
-| SLVT share | at most 35% | 5.3% | R07, `make check-vt-mix` |
-| Flops behind clock gates | at least 90% | 99.7% | R07, `make check-clock-gating` |
-| Idle and partial power against full load | at most 15%, 40% | 13.1%, 31.3% of 11.79 mW full-load cell power at TT | R07, `make check-power` (`doc/power_table.rst`) |
-| Outline | about 1.4:1, 53% starting | 1.400:1, 52.6% | R07, `make check-utilization` |
-| Static IR drop per rail | at most 3% | 0.79% VDD, 0.75% VSS | R07 sign-off |
-| Layers | signals M1-M7, M8-M9 power | met | R07 sign-off routing |
-| DRC | no class beyond a stock block's | none in 379 of 713 windows (ten draws) | R07 and seeds 1-9 |
-| LVS | clean | clean, SRAMs as black boxes | R07 sign-off |
-| Scan | full scan, 8 chains | 8 chains shift | R07, `make check-scan-shift` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 943 ps | setup +45.5 ps func, output setup +2,016 ps shift | R07 (8dcc71b) sign-off |
+| Hold at FF | met | +12.5 ps | R07 (8dcc71b) sign-off |
+| Configuration clock | 1886 ps, edge-aligned | timed with core_clk, met | R07 (8dcc71b) sign-off |
+| Insertion and skew, every flop and SRAM clock pin | at most 350 ps, 80 ps | 288.9 ps, 46.2 ps at SS | R07 (8dcc71b), `make check-clock-tree` |
+| Port registers against mean arrival | larger of 5% and 30 ps | 18.6 ps core_clk, 4.1 ps cfg_clk (func, SS) | R07 (8dcc71b) sign-off |
+| Lookup rate, sustained workload | at least 70% | 74% | R07 (8dcc71b) bench |
+| Cells | about 48,000 (ceiling 96,000) | 42,033 after synthesis, 58,956 placed (fill and taps apart) | R07 (8dcc71b) |
+| SLVT share | at most 35% | 5.3% | R07 (8dcc71b), `make check-vt-mix` |
+| Flops behind clock gates | at least 90% | 99.7% | R07 (8dcc71b), `make check-clock-gating` |
+| Idle and partial power against full load | at most 15%, 40% | 13.1%, 31.3% of 11.79 mW full-load cell power at TT | R07 (8dcc71b), `make check-power` (`doc/power_table.rst`) |
+| Outline | about 1.4:1, 53% starting | 1.400:1, 52.6% | R07 (8dcc71b), `make check-utilization` |
+| Static IR drop per rail | at most 3% | 0.79% VDD, 0.75% VSS | R07 (8dcc71b) sign-off |
+| Layers | signals M1-M7, M8-M9 power | met | R07 (8dcc71b) sign-off routing |
+| DRC | no class beyond a stock block's | none in 379 of 713 windows (ten draws) | R07 and seeds 1-9 (8dcc71b) |
+| LVS | clean | clean, SRAMs as black boxes | R07 (8dcc71b) sign-off |
+| Scan | full scan, 8 chains | 8 chains shift | R07 (8dcc71b), `make check-scan-shift` |
 
 Figures that pass through an SRAM rest on its typical-only view and are estimates. The block has
 one level, so there is no flat timing across a hierarchy.
+
+The layout picture above is of the same layout (placement only). Short excerpts of the sign-off
+reports are committed with the run records: `runs/r07_signoff_excerpt.txt` (R07) and
+`runs/r08_release_excerpt.txt` (release run R08, commit d568fd9, with equal figures).
+
+## Closed
+
+* Every sign-off check that applies to the block passes, in both modes and at every corner (R07,
+  and again in R08 from a clean checkout, `make signoff` and `--release`).
+* The M4.S.2 markers at the SRAM pins are fixed at their cause (`runs/r07_closure.rst`); no pending
+  row remains.
+* Setup and hold stand above the R05 figures with no margin given away; no electrical miss.
+* Power ratios, clock gating, Vt mix, utilization, insertion and skew, scan shift, four-state and
+  the hand-off views pass the project's own checks on the R07 layout.
 
 ## Open items
 
