@@ -6,7 +6,9 @@ design work, by reviewers who had no part in it and were given only those two
 documents. Each finding below is a fault shown with a concrete case. The plan
 and the specification (the interface specification and the plan in this
 folder) were then fixed. Findings R1 to R12 come from that review, and S1 to S6
-from a second reading of the fixed plan.
+from a second reading of the fixed plan. Findings G1 to G6 come from the same
+kind of review of the SRAM clock gates of release 1.1, given the statement of
+work, the plan and the change, before the RTL was changed.
 
 Bench runs are named by their plusarg, and all twelve pass on the RTL in the
 sign-off's bench check (run record R03). Model tests are functions of
@@ -175,3 +177,59 @@ sign-off's bench check (run record R03). Model tests are functions of
        then dy, then dx.
      - model test_random_cases; node counts checked in ``+test=edges`` and
        ``+test=workload``
+   * - G1
+     - The change said that the SRAM clock is stopped during a core reset. The
+       core reset is itself a register, and the ce registers clear only at the
+       first edge at which it is high, so that edge still clocks the access
+       presented in the cycle before (in ``+test=resets`` seed 1, 4 of 13 core
+       resets have an access at that edge, two of them writes).
+     - minor
+     - The plan states that the clock runs at most once, at the first edge of a
+       core reset, and completes that access. 1.0 behaves the same, and the
+       reset clears grid_loaded.
+     - Open: the testbench is locked for 1.1 and has no check that counts SRAM
+       clock edges in reset. ``+test=resets`` passes with outputs equal to
+       1.0's.
+   * - G2
+     - The first version tied the gate's test enable low and masked the enable
+       with scan_en, while the interface specification still said that scan_en
+       opens every clock gate. A shift test written from the specification
+       would expect the SRAMs clocked in shift.
+     - minor
+     - scan_en drives the gate's test enable, as on every register gate, so in
+       shift the SRAMs are clocked as in 1.0 and the specification holds. The
+       interface specification now says that the SRAM contents are undefined
+       after a scan test.
+     - ``make check-scan-shift``; sign-off timing in the shift mode
+   * - G3
+     - With the scan_en mask, the shift behaviour had no test: the testbench
+       never raises scan_en, so a mutant that drops the mask passes every
+       bench run.
+     - minor
+     - The mask was removed (G2). A mutant of the gate's test enable is equally
+       invisible to the locked testbench and is listed if it survives.
+     - sign-off mutant check (run record R10)
+   * - G4
+     - The change quoted more than 300 ps of enable slack on every SRAM.
+       Against the gate's own clock, which comes earlier than the SRAM pin by
+       the gate's delay, the point SRAMs keep about 225 ps.
+     - minor
+     - The plan gives the enable slack measured on the 1.1 layout.
+     - setup to the gates' enable pins at SS (run record R10)
+   * - G5
+     - The flow took the gate's delay as 30 ps, about half of the ICGx4's
+       57 ps at SS into the SRAM pin, so the SRAM pins would land about 12 ps
+       later than aimed.
+     - minor
+     - The gate is placed on SLVT, and the flow measures its delay with the
+       timer before it picks the tree net for it.
+     - ``make check-clock-tree`` (insertion and skew to every flop and SRAM
+       clock pin)
+   * - G6
+     - With the test enable tied low, case analysis on scan_en stops the SRAM
+       clocks in the shift mode, so the timer gives the SRAM pins and the 1,328
+       flops fed only from the SRAM read-outs no timed path in that mode.
+     - moderate
+     - Fixed with G2: the gates are open in shift, as in 1.0.
+     - sign-off constrained and slack checks in the shift mode (run record
+       R10)

@@ -418,3 +418,9 @@ scan_en shifts the eight scan chains, seven in core_clk and one in cfg_clk, so
 that no chain crosses clocks, and enables every clock gate. test_mode bypasses
 the reset synchronizers, so that the reset pins reach the logic directly during
 scan capture. The reset synchronizers are the only flops outside the chains.
+
+Each SRAM has a clock gate of its own, which passes a clock edge only in a
+cycle in which that SRAM is read or written. scan_en opens these gates as well,
+so in shift every SRAM is clocked with whatever enable, write and address the
+chains hold, and the grid and point store contents are undefined after a scan
+test, as the grid_loaded bit must then be cleared by a core reset.

@@ -332,6 +332,55 @@ the built tree shows room under 350 ps. The cfg_clk tree is small and balanced
 to the core tree's insertion, so that the paths between the two domains meet
 hold at FF.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The SRAM's timing model charges the same energy to its clock pin on every edge,
+whether ce_in is high or not, so an SRAM on the free-running clock draws its
+full clock power while the block is idle. Each SRAM therefore sits behind a
+clock gate of its own inside ``csm_sram_256x256``. The gate is the same
+``csm_clock_gate`` as the register gates, with the SRAM's ce as its enable and
+scan_en on its test enable.
+
+=========================  =================================================
+Condition                  SRAM clock
+=========================  =================================================
+ce high                    one rising edge, at the end of the cycle in which
+                           ce is presented, as on the free-running clock
+ce low, scan_en low        stopped
+scan_en high (shift)       running, as on every gate, so the SRAM takes
+                           whatever ce, we and address the chains hold and
+                           its contents are lost, as in 1.0
+test_mode high, capture    ce alone decides, as in the functional mode
+core reset                 at most one edge, at the first clock edge of the
+                           reset, which completes the access presented in
+                           the cycle before; stopped from the second edge,
+                           because the reset then holds every source of ce
+                           low
+first cycle after a core   stopped: every ce source leaves reset low, and ce
+reset ends                 rises at the earliest one cycle after a request
+                           is registered
+cfg reset alone            unchanged, since no source of ce is in cfg_clk
+=========================  =================================================
+
+The ICG samples its enable while the clock is low and opens for the following
+high phase, so ce must settle before the rising edge at the gate rather than at
+the SRAM pin. The gate's clock arrives earlier than the SRAM pin by its own
+delay, about 45 ps at SS into the pin's 25 fF, and its enable setup is close
+to the SRAM's 50 ps, so the enable paths lose about that delay against 1.0's
+ce_in slack. An SRAM that is not enabled keeps its read outputs, so the
+function and the lookup's cycle count do not change.
+
+The gate sits beside the SRAM clock pin, drives nothing else, and is placed on
+SLVT. In the tree it takes the place of the SRAM clock buffer of 1.0, and its
+clock pin hangs on the ungated tree net that brings the SRAM pin closest to its
+target, with the gate's delay taken from the timer. The bank SRAMs aim at the
+mean register arrival, as in 1.0. The point SRAMs take their write data from
+the point input and rotator registers, whose clocks come early, and the SRAM's
+50 ps hold time put 2,896 hold buffers on their pins in 1.0 (run record R09), so the point
+SRAMs aim 55 ps ahead of the latest register, inside the 80 ps skew limit. The
+SRAM clock pins keep the 350 ps insertion and 80 ps skew limits.
+
 Idle power is set by the gates. With the grid loaded and no scan, every gated
 group is closed, and what still toggles is the clock tree up to the gates and
 the few ungated flops (the point store parity bit, the reset synchronizers and
@@ -344,6 +393,12 @@ The block has full scan with eight chains. Chains 0 to 6 hold the core_clk
 flops and chain 7 the cfg_clk flops, so that no chain crosses clocks. The scan
 ports stand in the RTL with scan_out tied low. Flops are swapped for scan flops
 after the floorplan and stitched by placement order after global placement.
+A scan input whose flop hangs on another clock net than the flop before it
+needs hold buffers, because the derates part the two branches below their
+common point, and those buffers switch with the functional data. So after the
+clock tree each chain keeps its flops and ends, and every stretch of 64 flops
+is regrouped by the clock net at the flops, the groups in order of falling
+arrival. In 1.0 the chains carried 5,455 hold buffers (run record R09).
 The reset synchronizers are the only flops left out. Shift runs at 100 MHz on
 both clocks with scan_en high, which also opens every clock gate, and
 test_mode bypasses the reset synchronizers during capture.

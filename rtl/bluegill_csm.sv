@@ -254,21 +254,23 @@ module bluegill_csm (
   );
 
   csm_sram_256x256 u_point_x (
-    .clk   (core_clk),
-    .ce    (sram_enable),
-    .we    (sram_write),
-    .addr  (sram_address),
-    .wdata (sram_write_x),
-    .rdata (sram_read_x)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (sram_enable),
+    .we      (sram_write),
+    .addr    (sram_address),
+    .wdata   (sram_write_x),
+    .rdata   (sram_read_x)
   );
 
   csm_sram_256x256 u_point_y (
-    .clk   (core_clk),
-    .ce    (sram_enable),
-    .we    (sram_write),
-    .addr  (sram_address),
-    .wdata (sram_write_y),
-    .rdata (sram_read_y)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (sram_enable),
+    .we      (sram_write),
+    .addr    (sram_address),
+    .wdata   (sram_write_y),
+    .rdata   (sram_read_y)
   );
 
   csm_rotator u_rotator (

@@ -156,12 +156,13 @@ module csm_lookup #(
     assign sram_addr = grid_wr_en ? grid_wr_addr : bank_word[b];
 
     csm_sram_256x256 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce),
-      .we    (sram_we),
-      .addr  (sram_addr),
-      .wdata (grid_wr_data),
-      .rdata (sram_rdata)
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (sram_ce),
+      .we      (sram_we),
+      .addr    (sram_addr),
+      .wdata   (grid_wr_data),
+      .rdata   (sram_rdata)
     );
 
     csm_bank_extract #(

@@ -1,5 +1,6 @@
 module csm_sram_256x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -7,8 +8,18 @@ module csm_sram_256x256 (
   output logic [255:0] rdata
 );
 
+  logic gated_clk;
+
+  // the macro draws its clock energy on every edge, so its clock runs only in cycles with an access
+  csm_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_256x256 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
