@@ -8,7 +8,7 @@ set sdc_file $::env(FUNC_SDC)
 
 set_thread_count $::env(LAYOUT_THREADS)
 
-foreach library {load netlist checks clock pin_access} {
+foreach library {load netlist checks clock pin_access scan} {
     source [file join [file dirname [info script]] .. lib $library.tcl]
 }
 
@@ -72,6 +72,8 @@ set scan_twin {SDFHx\1_ASAP7_75t_\2}
 set core_chains 7
 set cfg_chain 7
 set chain_strip 10.0
+# chains are regrouped by clock net after the tree, in stretches of this many flops
+set chain_window 64
 
 # placement
 set place_density 0.6
@@ -79,10 +81,17 @@ set place_density 0.6
 # clock tree and repair, in ps
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set clock_estimate_layer M5
 set clock_balance_corner slow
-set sram_buffer_delay 20.0
+set sram_gate_master ICGx4_ASAP7_75t_SL
+set sram_gate_delay 45.0
+# the point SRAMs aim this far ahead of the latest register; the skew report counts late arrivals, and
+# the registers come out about 25 ps later after repair
+set sram_early_pattern {^u_point_[xy]\M}
+set sram_clock_span 55.0
+set sram_early_weight 3.0
+set sram_gate_reach 40.0
+set sram_gate_detour 2.0
 set clock_wire_delay 0.3
 set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_buffer_delay 18.0

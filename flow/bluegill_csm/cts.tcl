@@ -6,71 +6,106 @@ set_wire_parasitics
 set_layout_rules
 set_wire_rc -clock -layer $clock_estimate_layer
 
-# the tree builder would give the SRAMs a tree of their own, early against the registers
-set sram_clocks {}
+# the tree builder would time each SRAM's own gate early against the registers, so the gates join after it
+set sram_gates {}
 foreach {iterm net} [macro_clock_pins] {
-    set clock [net_clock $net]
-    if {$clock eq {}} {
-        error "no clock reaches [pin_name $iterm]"
+    set gate [[$net getFirstOutput] getInst]
+    set gate_clock [$gate findITerm CLK]
+    if {$gate_clock eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[pin_name $iterm] is not driven by a clock gate of its own"
     }
-    lappend sram_clocks $iterm $net $clock
-    $iterm disconnect
+    set root [$gate_clock getNet]
+    set clock [net_clock $root]
+    if {$clock eq {}} {
+        error "no clock reaches [pin_name $gate_clock]"
+    }
+    lappend sram_gates $iterm $gate $root $clock
+    $gate_clock disconnect
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew \
     -sink_clustering_size $sink_cluster_size
 
-# each SRAM clock pin gets a buffer of its own, because its 25 fF would slow any leaf that it joined
-# the buffer hangs on the net of the ungated tree whose arrival, with the wire to the pin, best meets
-# the mean arrival at the registers
+# each gate sits at its SRAM clock pin, on the faster Vt, and its clock pin hangs on the net of the ungated
+# tree that brings the SRAM pin closest to its target. The bank SRAMs aim at the mean register arrival, as
+# their inputs come from registers beside them. The point SRAMs take their write data from the point input
+# and the rotator, early in the tree, and the SRAM's 50 ps hold time would put a chain of hold buffers on
+# each of those 512 pins, so they aim sram_clock_span ahead of the latest register, inside the skew limit.
+# An early miss counts sram_early_weight times, since it spends skew, and a net beyond sram_gate_reach costs
+# sram_gate_detour ps a micron, since a long branch from high in the tree would load it and delay every
+# register.
 set block [ord::get_db_block]
 estimate_parasitics -placement
 set targets {}
-foreach {iterm net clock} $sram_clocks {
+foreach {iterm gate root clock} $sram_gates {
     if {![dict exists $targets $clock]} {
-        dict set targets $clock [register_clock_mean $clock $clock_balance_corner]
+        dict set targets $clock [list [register_clock_mean $clock $clock_balance_corner] \
+            [expr {[register_clock_latest $clock $clock_balance_corner] - $sram_clock_span}]]
     }
 }
-set index 0
-foreach {iterm net clock} $sram_clocks {
-    set target [dict get $targets $clock]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best {}
-    foreach candidate [tree_nets $net] {
-        set driver [$candidate getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set arrival [pin_arrival [get_pins [pin_name $driver]] $clock_balance_corner]
-        if {$arrival eq {}} {
-            continue
-        }
-        set place [[$driver getInst] getBBox]
-        set dx [expr {([$place xMin] + [$place xMax]) / 2}]
-        set dy [expr {([$place yMin] + [$place yMax]) / 2}]
-        set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
-        set miss [expr {abs($arrival + $sram_buffer_delay + $clock_wire_delay * $distance - $target)}]
-        if {$best eq {} || $miss < [lindex $best 1]} {
-            set best [list $candidate $miss]
-        }
-    }
-    if {$best eq {}} {
-        error "no clock tree net under [$net getName] for [pin_name $iterm]"
-    }
-    set parent [lindex $best 0]
+proc sram_target {iterm clock} {
+    global targets sram_early_pattern
+    lassign [dict get $targets $clock] mean early
+    expr {[regexp $sram_early_pattern [[$iterm getInst] getName]] ? $early : $mean}
+}
 
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
-    set buffered [odb::dbNet_create $block sram_clock_$index]
-    $buffered setSigType CLOCK
-    [$buffer getFirstInput] connect $parent
-    [$buffer getFirstOutput] connect $buffered
-    $iterm connect $buffered
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s from %s through %s, aimed at %.1f ps" [pin_name $iterm] [$parent getName] [$buffer getName] $target]
-    incr index
+proc hang_gate {gate iterm parent} {
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+        $clock_pin disconnect
+    }
+    $clock_pin connect $parent
+}
+
+# a first pass with the gate's nominal delay, a second with the delay measured from its clock pin to the SRAM
+set gate_delays {}
+foreach {iterm gate root clock} $sram_gates {
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    set box [$iterm getBBox]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setPlacementStatus PLACED
+    dict set gate_delays $gate $sram_gate_delay
+}
+foreach pass {nominal measured} {
+    foreach {iterm gate root clock} $sram_gates {
+        set target [sram_target $iterm $clock]
+        set place [$gate getBBox]
+        set x [expr {([$place xMin] + [$place xMax]) / 2}]
+        set y [expr {([$place yMin] + [$place yMax]) / 2}]
+        set best {}
+        foreach candidate [tree_nets $root] {
+            set driver [$candidate getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set arrival [pin_arrival [get_pins [pin_name $driver]] $clock_balance_corner]
+            if {$arrival eq {}} {
+                continue
+            }
+            set box [[$driver getInst] getBBox]
+            set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+            set reach [expr {$arrival + $clock_wire_delay * $distance + [dict get $gate_delays $gate]}]
+            set miss [expr {($reach < $target ? $sram_early_weight : 1.0) * abs($reach - $target)
+                + $sram_gate_detour * max(0.0, $distance - $sram_gate_reach)}]
+            if {$best eq {} || $miss < [lindex $best 1]} {
+                set best [list $candidate $miss $reach]
+            }
+        }
+        if {$best eq {}} {
+            error "no clock tree net under [$root getName] for [$gate getName]"
+        }
+        hang_gate $gate $iterm [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    foreach {iterm gate root clock} $sram_gates {
+        set at_gate [pin_arrival [get_pins [pin_name [$gate findITerm CLK]]] $clock_balance_corner]
+        set at_sram [pin_arrival [get_pins [pin_name $iterm]] $clock_balance_corner]
+        dict set gate_delays $gate [expr {$at_sram - $at_gate}]
+        puts [format "%s pass: %s through %s from %s, %.1f ps against %.1f ps" $pass [pin_name $iterm] \
+            [$gate getName] [[[$gate findITerm CLK] getNet] getName] $at_sram [sram_target $iterm $clock]]
+    }
 }
 
 # the small cfg_clk tree waits for the core tree, so that paths between the two meet hold at every corner
@@ -114,6 +149,62 @@ read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree $report_dir/4_cts.clock
+
+# a scan input fed by a flop on another clock branch needs hold buffers: the derates part the two branches
+# below their common point, and the buffers switch with the functional data on the flop's output. Each
+# chain keeps its flops and both ends, and every stretch of chain_window flops in placement order is
+# regrouped by the clock net at the flops, with the groups in order of falling arrival, so that the
+# scan input mostly sees the same clock as the flop before it and otherwise an earlier one
+set listing [open $report_dir/4_cts.scan_chains.txt w]
+foreach port [lsort -dictionary [lmap bterm [$block getBTerms] { expr {[string match {scan_in*} [$bterm getName]] ? [$bterm getName] : [continue]} }]] {
+    regexp {\[(\d+)\]} $port -> index
+    set flops [chain_members $block $index]
+    set arrival {}
+    set branch {}
+    foreach inst $flops {
+        dict set arrival $inst [pin_arrival [get_pins "[$inst getName]/CLK"] fast]
+        dict set branch $inst [[[$inst findITerm CLK] getNet] getName]
+    }
+    set order [list [lindex $flops 0]]
+    set inner [lrange $flops 1 end-1]
+    for {set start 0} {$start < [llength $inner]} {incr start $chain_window} {
+        set stretch [lrange $inner $start [expr {$start + $chain_window - 1}]]
+        set groups {}
+        foreach inst $stretch {
+            dict lappend groups [dict get $branch $inst] $inst
+        }
+        set ranked {}
+        dict for {net members} $groups {
+            set sum 0.0
+            foreach inst $members {
+                set sum [expr {$sum + [dict get $arrival $inst]}]
+            }
+            lappend ranked [list $net [expr {$sum / [llength $members]}]]
+        }
+        foreach group [lsort -real -decreasing -index 1 $ranked] {
+            lappend order {*}[dict get $groups [lindex $group 0]]
+        }
+    }
+    lappend order [lindex $flops end]
+    set joins_before 0
+    set joins_after 0
+    foreach list [list $flops $order] name {joins_before joins_after} {
+        set last {}
+        foreach inst $list {
+            set net [dict get $branch $inst]
+            if {$last ne {} && $net ne $last} {
+                incr $name
+            }
+            set last $net
+        }
+    }
+    restitch_chain $block $order
+    puts [format "scan chain %d: %d flops, %d steps between clock nets before the reorder, %d after" \
+        $index [llength $order] $joins_before $joins_after]
+    puts $listing "chain $index [llength $order] $port [lmap inst $order { $inst getName }] scan_out\[$index\]"
+}
+close $listing
+estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

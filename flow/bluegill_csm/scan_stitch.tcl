@@ -42,43 +42,6 @@ proc chain_order {flops strip} {
     return $order
 }
 
-proc port_net {block name} {
-    set port [$block findBTerm $name]
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $port connect $net
-    }
-    return $net
-}
-
-proc output_net {block inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# removes a net that drives nothing, with its driver while that is a tie or buffer
-proc drop_unloaded {net} {
-    while {$net ne "NULL" && [$net getBTermCount] == 0 && [$net getITermCount] == 1} {
-        set driver [[lindex [$net getITerms] 0] getInst]
-        if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
-            return
-        }
-        set input [[$driver getFirstInput] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $input
-    }
-    if {$net ne "NULL" && [$net getBTermCount] == 0 && [$net getITermCount] == 0} {
-        odb::dbNet_destroy $net
-    }
-}
-
 proc stitch_chain {block index flops} {
     set previous [port_net $block "scan_in\[$index\]"]
     foreach inst $flops {

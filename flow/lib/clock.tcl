@@ -87,6 +87,23 @@ proc register_clock_mean {clock corner} {
     expr {$sum / $count}
 }
 
+# latest arrival at the clock pins of the registers of a clock, clock gates and macros left out
+proc register_clock_latest {clock corner} {
+    set block [ord::get_db_block]
+    set latest {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [[$block findITerm [get_full_name $pin]] getInst]
+        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set arrival [pin_arrival $pin $corner]
+        if {$arrival ne {} && ($latest eq {} || $arrival > $latest)} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
 # insertion and skew of every clock at every corner, over every register and SRAM clock pin
 # skew compares late arrivals with late ones, since the early and late derates alone part them by 10%
 proc report_clock_tree {file} {
