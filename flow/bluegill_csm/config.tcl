@@ -77,6 +77,7 @@ set chain_window 64
 
 # placement
 set place_density 0.6
+set port_buffer BUFx4_ASAP7_75t_L
 
 # clock tree and repair, in ps
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}

@@ -13,6 +13,20 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 # every switching port meets a buffer, so that the port sees one known cell
 buffer_ports -inputs -outputs
+# ports that the functional constraints hold constant are left out above, and each gets its buffer here
+set block [ord::get_db_block]
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in $clock_ports} {
+        continue
+    }
+    set bare [lmap iterm [$net getITerms] { expr {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm} }]
+    if {[llength $bare] > 0} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name [$port getName]_buffer \
+            -net_name [$port getName]_buffered
+    }
+}
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
