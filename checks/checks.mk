@@ -32,16 +32,31 @@ CHECKS_SCAN_NETLIST ?= $(CHECKS_FINAL_NETLIST)
 CHECKS_SCAN_OFF_CHAIN ?= u_resets.u_*_sync.*
 CHECKS_POWER_NETLIST ?= $(CHECKS_FINAL_NETLIST)
 CHECKS_POWER_DEF ?= $(CHECKS_FINAL_DEF)
-# CHECKS_POWER_TABLE=doc/power_table.rst with CHECKS_POWER_RUN=NAME rewrites the document's table
+# CHECKS_POWER_TABLE=doc/power_table.rst with CHECKS_POWER_RUN=NAME rewrites that whole document
 CHECKS_POWER_TABLE ?= $(CHECKS_BUILD)/power/table.rst
 CHECKS_POWER_RUN ?=
+# --reuse redoes the figures from the reports of the last run, without simulating
+CHECKS_POWER_FLAGS ?=
+CHECKS_BREAKDOWN_FLAGS ?=
+# limits: idle and partial-load cell power in percent of full load, block power (cells and SRAMs) in mW,
+# full-load cell power in mW (release 1.0's published figure) and flops behind clock gates in percent
+CHECKS_POWER_IDLE_RATIO ?= 15
+CHECKS_POWER_PARTIAL_RATIO ?= 40
+CHECKS_POWER_FULL_BLOCK ?= 37.5
+CHECKS_POWER_IDLE_BLOCK ?= 3.5
+CHECKS_POWER_PARTIAL_BLOCK ?= 12
+CHECKS_POWER_FULL_CELLS ?= 11.79
+CHECKS_POWER_GATING ?= 90
+CHECKS_POWER_LIMITS = --ratio idle=$(CHECKS_POWER_IDLE_RATIO) partial=$(CHECKS_POWER_PARTIAL_RATIO) \
+    --block-limit workload=$(CHECKS_POWER_FULL_BLOCK) idle=$(CHECKS_POWER_IDLE_BLOCK) \
+    partial=$(CHECKS_POWER_PARTIAL_BLOCK) --cell-limit workload=$(CHECKS_POWER_FULL_CELLS)
 CHECKS_VIEWS ?= build/views
 CHECKS_SIM_ENV = $(if $(SIM),SIM=$(SIM))
 
 CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift power views
 CHECKS_RUN = $(CHECKS_PYTHON) -B checks
 
-.PHONY: checks-all checks-selftest check-views-fault $(addprefix check-,$(CHECKS_NAMES))
+.PHONY: checks-all checks-selftest check-views-fault check-power-breakdown $(addprefix check-,$(CHECKS_NAMES))
 
 check-clock-gating:
 	$(CHECKS_RUN)/clock_gating.py --netlist $(CHECKS_GATING_NETLIST) --lib $(CHECKS_LIBS)
@@ -80,7 +95,15 @@ check-power:
 	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/power.py --netlist $$netlist \
 	    $${layout:+--def $$layout} $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --sdc $(CHECKS_SDC) \
 	    --platform $(CHECKS_PLATFORM) --simulate tools/simulate --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/power \
-	    --gating-target 90 --table $(CHECKS_POWER_TABLE) $(if $(CHECKS_POWER_RUN),--run-name "$(CHECKS_POWER_RUN)")
+	    $(CHECKS_POWER_LIMITS) --gating-target $(CHECKS_POWER_GATING) --table $(CHECKS_POWER_TABLE) \
+	    $(if $(CHECKS_POWER_RUN),--run-name "$(CHECKS_POWER_RUN)") $(CHECKS_POWER_FLAGS)
+
+# the same windows broken down by cell class, unit, hold buffer path and clock branch; routed layout only
+check-power-breakdown:
+	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/power.py --netlist $(CHECKS_POWER_NETLIST) --def $(CHECKS_POWER_DEF) \
+	    $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --sdc $(CHECKS_SDC) --platform $(CHECKS_PLATFORM) \
+	    --simulate tools/simulate --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/power_breakdown --breakdown \
+	    $(CHECKS_POWER_LIMITS) $(if $(CHECKS_POWER_RUN),--run-name "$(CHECKS_POWER_RUN)") $(CHECKS_BREAKDOWN_FLAGS)
 
 # the hand-off views as chip integration reads them; make views writes them from the final layout
 check-views:

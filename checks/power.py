@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the bench's workloads on a gate-level netlist, and their ratios to full load."""
+"""Power of the bench's workloads on a gate-level netlist: standard cells, SRAMs and the block, against limits."""
 
 import argparse
 import concurrent.futures
 import glob
+import hashlib
+import json
+import math
 import os
 import re
 import subprocess
@@ -18,11 +21,42 @@ FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 LEF_NAMES = {"LVT": "L", "RVT": "R", "SLVT": "SL", "SRAM": "SRAM"}
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 CELL_GROUPS = ["Clock", "Sequential", "Combinational"]
+SESSION_FILES = [".power.txt", ".attached.txt", ".cells", ".pins", ".readouts", ".trace.json"]
 # what each bench run does with its default plusargs, for the table
 WORKLOADS = {
     "workload": "back-to-back scans of 256 points over 15 angles on a loaded grid, 8 scans",
     "idle": "grid loaded and configuration committed, no scan, 12,000 core cycles",
     "partial": "scans of 64 points over 8 angles, each followed by a pause of three times its match, 8 scans",
+}
+WINDOW_NAMES = {"workload": "full load", "idle": "idle", "partial": "partial load"}
+ADJECTIVES = {"workload": "full-load", "idle": "idle", "partial": "partial-load"}
+
+# Release 1.0 as its own check published it (read-outs attached, SRAMs as the macros alone), and as run R09
+# measured the same layout with the read-outs detached. Figures in mW, cells as the sum of the three groups.
+RELEASE_10 = {
+    "name": "release 1.0, run R07, commit 8dcc71b",
+    "seed": 1,
+    "windows": {"workload": (11035, 76557), "idle": (11115, 22431), "partial": (5018, 76131)},
+    "gated": (8125, 8153),
+    "published": {
+        "workload": {"Clock": 2.610, "Sequential": 3.716, "Combinational": 5.345, "Leakage": 0.126,
+                     "cells": 11.794, "srams": 29.875},
+        "idle": {"Clock": 1.166, "Sequential": 0.060, "Combinational": 0.168, "Leakage": 0.154,
+                 "cells": 1.547, "srams": 29.815},
+        "partial": {"Clock": 1.465, "Sequential": 0.835, "Combinational": 1.257, "Leakage": 0.138,
+                    "cells": 3.693, "srams": 29.828},
+    },
+    "detached": {
+        "workload": {"Clock": 2.610, "Sequential": 3.757, "Combinational": 5.619, "Leakage": 0.127,
+                     "cells": 12.113, "sram_clock": 28.526, "sram_access": 0.060, "sram_leakage": 1.289,
+                     "readout": 0.736, "srams": 30.611},
+        "idle": {"Clock": 1.166, "Sequential": 0.060, "Combinational": 0.168, "Leakage": 0.155,
+                 "cells": 1.548, "sram_clock": 28.526, "sram_access": 0.000, "sram_leakage": 1.289,
+                 "readout": 0.000, "srams": 29.815},
+        "partial": {"Clock": 1.465, "Sequential": 0.843, "Combinational": 1.311, "Leakage": 0.139,
+                    "cells": 3.758, "sram_clock": 28.526, "sram_access": 0.013, "sram_leakage": 1.289,
+                    "readout": 0.215, "srams": 30.043},
+    },
 }
 
 HARNESS = """`timescale 1ns/1ps
@@ -69,7 +103,7 @@ def simulate(args, listing, top, plusargs, log):
 
 
 def parse_power(path):
-    text = open(path).read()
+    text = readers.read_text(path)
     if not text.rstrip().endswith("END"):
         readers.fail(f"{path} is incomplete")
     figures = {}
@@ -80,52 +114,80 @@ def parse_power(path):
         figures[group] = [float(value) for value in match.groups()]
     annotated = re.search(r"^vcd\s+(\d+)", text, re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    parasitics = re.search(r"^PARASITICS (.*)$", text, re.M)
     if not annotated or not unannotated:
         readers.fail(f"{path}: no activity annotation summary")
-    parasitics = re.search(r"^PARASITICS (.*)$", text, re.M).group(1)
-    return figures, int(annotated.group(1)), int(unannotated.group(1)), parasitics
+    if not parasitics:
+        readers.fail(f"{path}: no PARASITICS line")
+    return figures, int(annotated.group(1)), int(unannotated.group(1)), parasitics.group(1)
 
 
 def run_test(args, test, listing, traced_listing, environment):
     prefix = os.path.join(args.out, test)
     plusargs = [f"+test={test}", f"+seed={args.seed}"]
-    code, output = simulate(args, listing, args.bench_top, plusargs, prefix + ".bench.log")
+    if args.reuse:
+        code, output = 0, readers.read_text(prefix + ".bench.log")
+    else:
+        code, output = simulate(args, listing, args.bench_top, plusargs, prefix + ".bench.log")
     if code is None or code != 0 or "BENCH PASS" not in output or "BENCH FAIL" in output:
-        return test, None, f"the bench run failed on the netlist (exit {code}), see {prefix}.bench.log"
+        return test, None, [f"the bench run failed on the netlist (exit {code}), see {prefix}.bench.log"]
     figures = {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (-?\d+)", output, re.M)}
     window = {}
+    period = re.search(r"core period (\d+) ps", output)
     if args.whole_run:
         # the run's own end, less a picosecond or so, since the bench then stops the simulation itself
-        period = re.search(r"core period (\d+) ps", output)
         if "cycles" not in figures or not period:
-            return test, None, "the bench printed no cycle count or period"
+            return test, None, ["the bench printed no cycle count or period"]
         window = {"start": 0, "end": figures["cycles"] * int(period.group(1)) // 1000 - 1}
     else:
         for edge in ("start", "end"):
             if f"{test}_{edge}_ns" not in figures:
-                return test, None, f"the bench printed no FIGURE {test}_{edge}_ns"
+                return test, None, [f"the bench printed no FIGURE {test}_{edge}_ns"]
             window[edge] = figures[f"{test}_{edge}_ns"]
     if window["end"] <= window["start"]:
-        return test, None, f"empty window {window}"
+        return test, None, [f"empty window {window}"]
     window["figures"] = figures
+    if period:
+        window["period_ps"] = int(period.group(1))
+    files = [prefix + suffix for suffix in SESSION_FILES]
+    if args.reuse:
+        for path in files:
+            if not os.path.isfile(path):
+                return test, None, [f"nothing to reuse: no {path}"]
+        return test, window, None
+
     vcd = prefix + ".vcd"
     code, output = simulate(args, traced_listing, "power_trace",
                             plusargs + [f"+trace_file={vcd}", f"+trace_from_ns={window['start']}",
                                         f"+trace_to_ns={window['end']}"], prefix + ".trace.log")
     if code is None or "TRACE" not in output or not os.path.isfile(vcd):
-        return test, None, f"the traced run failed (exit {code}), see {prefix}.trace.log"
-    result = prefix + ".power.txt"
-    if os.path.exists(result):
-        os.remove(result)
+        return test, None, [f"the traced run failed (exit {code}), see {prefix}.trace.log"]
+    for path in files:
+        if os.path.exists(path):
+            os.remove(path)
     with open(prefix + ".power.log", "w") as log:
         code = subprocess.run([args.openroad, "-no_splash", "-threads", "1", "-exit", args.script],
-                              env=dict(environment, CHECK_VCD=vcd, CHECK_OUT=result),
+                              env=dict(environment, CHECK_VCD=vcd, CHECK_PREFIX=prefix),
                               stdout=log, stderr=subprocess.STDOUT).returncode
+    problems = []
+    if code != 0 or not all(os.path.isfile(path) for path in files[:-1]):
+        problems.append(f"the power session failed (exit {code}), see {prefix}.power.log")
+    else:
+        problems += annotation_problems(args, prefix + ".power.txt")
+        counted = trace_counts(args, vcd, prefix)
+        if counted:
+            problems.append(counted)
     if not args.keep_vcd:
         os.remove(vcd)
-    if code != 0 or not os.path.isfile(result):
-        return test, None, f"the power session failed (exit {code}), see {prefix}.power.log"
-    return test, (window, result), None
+    if problems:
+        return test, None, problems
+    return test, window, None
+
+
+def annotation_problems(args, path):
+    _, annotated, unannotated, _ = parse_power(path)
+    share = 100.0 * annotated / max(1, annotated + unannotated)
+    return [f"only {share:.1f}% of pins annotated from the trace"] if share < args.min_annotated else []
 
 
 def check(args):
@@ -135,6 +197,12 @@ def check(args):
         readers.need_file(args.def_path, "layout DEF")
     for path in args.bench_files + args.models + [args.simulate]:
         readers.need_file(path, "bench or model file")
+    tests = [args.full] + list(args.ratio)
+    for name, limits in (("--block-limit", args.block_limit), ("--cell-limit", args.cell_limit)):
+        strays = sorted(set(limits) - set(tests))
+        if strays:
+            readers.fail(f"{name} names {', '.join(strays)}, which is not a window of this check "
+                         f"({', '.join(tests)})")
     platform = args.platform
     os.makedirs(args.out, exist_ok=True)
 
@@ -160,8 +228,11 @@ def check(args):
     for path in lefs:
         readers.need_file(path, "LEF")
 
+    args.macro_lib = libraries[-1]
+    clock_pin = clock_pin_energy(args.macro_lib, args.macro)
+    liberty = readers.load_liberty(libraries, args.cache)
     models = os.path.join(args.out, "cells.v")
-    cell_models.write_models(models, used, readers.load_liberty(libraries, args.cache), {args.macro})
+    cell_models.write_models(models, used, liberty, {args.macro})
     harness = os.path.join(args.out, "power_trace.sv")
     with open(harness, "w") as handle:
         handle.write(HARNESS.format(bench=args.bench_top, instance=args.instance))
@@ -176,81 +247,107 @@ def check(args):
                        CHECK_DEF=args.def_path or "", CHECK_NETLIST=args.netlist, CHECK_TOP=netlist.top.name,
                        CHECK_SDC=args.sdc, CHECK_SPEF=args.spef or "", CHECK_RC=os.path.join(platform, "setRC.tcl"),
                        CHECK_RULES=os.path.join(platform, "rcx_patterns.rules"),
-                       CHECK_SCOPE=f"power_trace/bench/{args.instance}")
+                       CHECK_SCOPE=f"power_trace/bench/{args.instance}", CHECK_MACRO=args.macro)
     print(f"netlist           {args.netlist}")
     print(f"layout            {args.def_path or 'none: no wire parasitics'}")
     volts, degrees = corner_of(libraries)
     print(f"corner            {args.corner} ({volts:g} V, {degrees:g} C), libraries of {' '.join(flavours)}")
-    tests = [args.full] + [name for name in args.ratio]
-    results = {}
+    design = Design(netlist, liberty, args.macro)
+    args.sram_clocks = design.sram_clocks()
+    windows = {}
     problems = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for test, outcome, problem in pool.map(lambda test: run_test(args, test, listing, traced_listing, environment),
-                                               tests):
-            if problem:
-                problems.append(f"{test}: {problem}")
+        for test, window, found in pool.map(lambda test: run_test(args, test, listing, traced_listing,
+                                                                  environment), tests):
+            if found:
+                problems += [f"{test}: {problem}" for problem in found]
             else:
-                results[test] = outcome
+                windows[test] = window
 
+    # figures with the read-outs detached, each window checked for activity and totals
     rows = {}
     for test in tests:
-        if test not in results:
+        if test not in windows:
             continue
-        window, path = results[test]
-        figures, annotated, unannotated, parasitics = parse_power(path)
-        share = 100.0 * annotated / max(1, annotated + unannotated)
-        row = {group: 1000.0 * (figures[group][0] + figures[group][1]) for group in CELL_GROUPS}
-        row["Leakage"] = 1000.0 * sum(figures[group][2] for group in CELL_GROUPS)
-        row["Cells"] = 1000.0 * (figures["Total"][3] - figures["Macro"][3] - figures["Pad"][3])
-        row["SRAM"] = 1000.0 * figures["Macro"][3]
-        row.update(window=window, share=share, parasitics=parasitics)
+        row, found = window_figures(args, design, test, windows[test], volts, clock_pin)
+        problems += found
+        if row is None:
+            continue
         rows[test] = row
-        print(f"{test}: window {window['start']} to {window['end']} ns, {share:.1f}% of pins annotated, "
-              f"parasitics {parasitics}")
-        for group in GROUPS:
-            internal, switching, leakage, total = figures[group]
-            print(f"  {group:14s} {1000 * internal:9.4f} {1000 * switching:9.4f} {1000 * leakage:9.4f} "
-                  f"{1000 * total:9.4f} mW")
-        print(f"  standard cells {row['Cells']:9.4f} mW (the SRAM macros' own power is excluded)")
-        if share < args.min_annotated:
-            problems.append(f"{test}: only {share:.1f}% of pins annotated from the trace")
+        print_window(test, row)
+    trusted = not problems and all(test in rows for test in tests)
 
-    full = rows[args.full]["Cells"] if args.full in rows else None
-    if full is not None and full <= 0:
-        problems.append(f"full load gives {full} mW")
+    # limits
+    misses = []
+    full = rows[args.full]["cells"] if args.full in rows else None
+    if full is not None and not full > 0:
+        problems.append(f"full load gives {full} mW of cell power")
         full = None
+        trusted = False
     print("estimate: the SRAM macros have one (typical) view, which gives their pin loads and their own power"
           + ("" if args.def_path else "; no layout, so no wire parasitics"))
     if full is not None:
-        print(f"full load ({args.full})   {full:.4f} mW")
+        print(f"full load ({args.full})   {full:.4f} mW cells, {rows[args.full]['block']:.4f} mW block")
     for test, limit in args.ratio.items():
         if test in rows and full is not None:
-            ratio = 100.0 * rows[test]["Cells"] / full
+            ratio = 100.0 * rows[test]["cells"] / full
             rows[test]["ratio"] = ratio
-            print(f"{test:18s} {rows[test]['Cells']:.4f} mW, {ratio:.1f}% of full load (limit {limit:.0f}%)")
+            print(f"{test:18s} {rows[test]['cells']:.4f} mW cells, {ratio:.1f}% of full load (limit {limit:g}%)")
             if ratio > limit:
-                problems.append(f"{test} is {ratio:.1f}% of full load, over {limit:.0f}%")
+                misses.append(f"{test} is {ratio:.1f}% of full load, over {limit:g}%")
+    for kind, limits in (("block", args.block_limit), ("cells", args.cell_limit)):
+        for test, limit in limits.items():
+            if test not in rows:
+                problems.append(f"{test}: no {kind} figure to hold to {limit:g} mW")
+                continue
+            value = rows[test][kind]
+            print(f"{test:18s} {value:.4f} mW {'block' if kind == 'block' else 'cells'} (limit {limit:g} mW)")
+            if value > limit:
+                what = "block power" if kind == "block" else "cell power"
+                misses.append(f"{test} {what} is {value:.3f} mW, over {limit:g} mW")
+
+    if args.breakdown:
+        if trusted:
+            breakdown(args, tests, windows, rows, libraries, lefs, design, volts)
+        else:
+            problems.append("no breakdown, since a window has no trustworthy figures")
 
     gating = None
     if args.gating_target:
         gating = gated_share(args, libraries)
-        print(f"gated flops       {gating[0]} of {gating[1]} ({gating[2]:.1f}%, at least {args.gating_target:.0f}%)")
+        print(f"gated flops       {gating[0]} of {gating[1]} ({gating[2]:.1f}%, at least {args.gating_target:g}%)")
         if gating[2] < args.gating_target:
-            problems.append(f"only {gating[2]:.1f}% of flops behind clock gates")
+            misses.append(f"only {gating[2]:.1f}% of flops behind clock gates")
     # a limit that is missed stands in the table, but a run without a trustworthy figure leaves it unwritten
     if args.table:
-        measured = full is not None and all(test in rows and rows[test]["share"] >= args.min_annotated
-                                            for test in tests)
-        if measured:
+        if trusted:
             write_table(args, tests, rows, libraries, gating)
             print(f"table             {args.table}")
         else:
             print(f"no table written to {args.table}, since a run has no trustworthy figure")
 
-    for problem in problems:
+    for problem in problems + misses:
         print(f"miss: {problem}")
-    return readers.verdict("power", not problems,
-                           f"full {full:.3f} mW" if full is not None else "no full-load figure")
+    summary = "no full-load figure"
+    if full is not None:
+        summary = f"full load {full:.3f} mW cells, {rows[args.full]['block']:.3f} mW block"
+    return readers.verdict("power", not problems and not misses, summary)
+
+
+def print_window(test, row):
+    window = row["window"]
+    report = row["report"]
+    print(f"{test}: window {window['start']} to {window['end']} ns, {row['share']:.1f}% of pins annotated, "
+          f"parasitics {row['parasitics']}")
+    print("  report_power with the SRAM read-outs detached (internal, switching, leakage, total)")
+    for group in GROUPS:
+        values = milliwatts(report[group])
+        print(f"  {group:14s} {values[0]:9.4f} {values[1]:9.4f} {values[2]:9.4f} {values[3]:9.4f} mW")
+    print(f"  standard cells {row['cells']:9.4f} mW ({row['attached_cells']:.4f} mW with the read-outs attached)")
+    print(f"  SRAMs          {row['srams']:9.4f} mW: clock pins {row['sram_clock']:.4f}, accesses "
+          f"{row['sram_access']:.4f}, leakage {row['sram_leakage']:.4f}, read-out nets {row['readout']:.4f}")
+    print(f"  block          {row['block']:9.4f} mW")
+    print(f"  pin activity: " + ", ".join(f"{count} {kind}" for kind, count in sorted(row["origins"].items())))
 
 
 def gated_share(args, libraries):
@@ -274,13 +371,20 @@ def corner_of(libraries):
     return float(voltage.group(1)), float(temperature.group(1))
 
 
-def provenance(path):
+def checkout():
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], stdout=subprocess.PIPE,
                             stderr=subprocess.DEVNULL, text=True).stdout.strip() or "unknown"
     changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], stdout=subprocess.PIPE,
                              stderr=subprocess.DEVNULL, text=True).stdout.strip()
-    stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(path)))
-    return f"commit {commit}{' with local changes' if changed else ''}, {os.path.basename(path)} of {stamp}"
+    return f"commit {commit}{' with local changes' if changed else ''}"
+
+
+def file_stamp(path):
+    return f"{os.path.basename(path)} of {time.strftime('%Y-%m-%d %H:%M', time.localtime(os.path.getmtime(path)))}"
+
+
+def provenance(path):
+    return f"{checkout()}, {file_stamp(path)}"
 
 
 def rst_table(header, body):
@@ -291,10 +395,65 @@ def rst_table(header, body):
     return lines + [rule]
 
 
+def heading(text, underline):
+    return [text, underline * len(text), ""]
+
+
 def write_table(args, tests, rows, libraries, gating):
     volts, degrees = corner_of(libraries)
     layout = args.def_path or args.netlist
-    run = f"{args.run_name}, " if args.run_name else ""
+    run = args.run_name or layout
+    name = RELEASE_10["name"]
+    published = RELEASE_10["published"]
+    detached = RELEASE_10["detached"]
+    sources = [(f"{name}, published", published), (f"{name}, read-outs detached (R09)", detached)]
+
+    def mw(value):
+        return "" if value is None else f"{value:.3f}"
+
+    def label(test):
+        window = rows[test]["window"]
+        return f"{run}, {window['start']:,} to {window['end']:,} ns"
+
+    def block_of(figures):
+        return figures["cells"] + figures["srams"] if "cells" in figures and "srams" in figures else None
+
+    def ratio_of(figures, test):
+        full = figures.get(args.full, {}).get("cells")
+        value = figures.get(test, {}).get("cells")
+        if not full or value is None:
+            return ""
+        return "100%" if test == args.full else f"{100.0 * value / full:.1f}%"
+
+    def by_window(columns, keys, ratio=False):
+        body = []
+        for test in tests:
+            for first, (source, figures) in enumerate([(label(test), rows)] + sources):
+                values = figures.get(test, {})
+                line = [WINDOW_NAMES.get(test, test) if not first else "", source]
+                line += [mw(block_of(values)) if key == "block" else mw(values.get(key)) for key in keys]
+                body.append(line + ([ratio_of(figures, test)] if ratio else []))
+        return rst_table(["Window", "Run"] + columns, body) + [""]
+
+    lines = [".. generated by checks/power.py; edit that script, not this file", ""]
+    lines += heading("Power figures", "=")
+    lines += [f"These figures come from ``make check-power`` on the {'routed' if args.def_path else 'synthesized'} "
+              f"netlist of {run} ({file_stamp(layout)}, md5 {file_md5(layout)}), with the checks at "
+              f"{checkout()}. They are taken at the typical corner "
+              f"({volts:g} V, {degrees:g} C), with parasitics {rows[args.full]['parasitics']}, from the testbench's "
+              f"own activity in each window below, and are given in mW. The SRAM figures rest on the macro's "
+              f"typical-only view and are estimates.", "",
+              "Standard-cell power is the sum of report_power's clock, sequential and combinational groups, "
+              "measured with the SRAM read-out pins detached from their nets. The power engine carries no activity "
+              "across a macro's clock-to-output arcs, so with the read-outs attached every pin behind them shows "
+              "no activity. SRAM power is the macros' own internal and leakage power, split between the clock "
+              "pins and the accesses by the clock pin's energy per edge, plus the switching of the read-out nets "
+              "(0.5 C V^2 times the trace's toggle rate, with C from the parasitics). Block power is the sum of "
+              "the two.", "",
+              f"Each figure stands beside those of {name}: as its own check published them, and as run R09 "
+              f"measured the same layout with the read-outs detached. The published table left the read-out nets "
+              f"out and gave the SRAMs as the macros alone. Release 1.0 used bench seed {RELEASE_10['seed']}.", ""]
+
     workloads = []
     for test in tests:
         window = rows[test]["window"]
@@ -302,33 +461,975 @@ def write_table(args, tests, rows, libraries, gating):
         text = WORKLOADS.get(test, "")
         if busy is not None:
             text += f", busy {busy}% of the window"
-        span = window["end"] - window["start"]
-        workloads.append([f"``+test={test}``", args.seed, f"{window['start']:,} to {window['end']:,}", f"{span:,}",
-                          text])
-    figures = []
-    for test in tests:
-        row = rows[test]
-        limit = args.ratio.get(test)
-        ratio = "100%" if test == args.full else f"{row['ratio']:.1f}% (at most {limit:.0f}%)"
-        columns = CELL_GROUPS + ["Leakage", "Cells", "SRAM"]
-        figures.append([test] + [f"{row[column]:.3f}" for column in columns] + [ratio])
-    lines = [".. generated by checks/power.py; edit that script, not this file", "",
-             f"Written by ``make check-power``: power of the {'routed' if args.def_path else 'synthesized'} netlist "
-             f"({run}{provenance(layout)}) at the typical corner "
-             f"({volts:g} V, {degrees:g} C), with parasitics {rows[args.full]['parasitics']}, from the testbench's "
-             f"own activity in each window. Standard-cell power is the sum of the clock, sequential and "
-             f"combinational groups and their leakage. The SRAMs' power comes from their typical-only view and is "
-             f"an estimate.", ""]
-    lines += rst_table(["Bench run", "Seed", "Window (ns)", "Length (ns)", "Workload"], workloads) + [""]
-    lines += rst_table(["Run", "Clock", "Sequential", "Combinational", "Leakage", "Cells", "SRAM",
-                        "Cells against full load"], figures)
-    lines += ["", "Figures in mW. Pins annotated from the trace: "
-              + ", ".join(f"{test} {rows[test]['share']:.1f}%" for test in tests) + "."]
+        reference = RELEASE_10["windows"].get(test)
+        workloads.append([f"``+test={test}``", args.seed, f"{window['start']:,} to {window['end']:,}",
+                          f"{window['end'] - window['start']:,}",
+                          f"{reference[0]:,} to {reference[1]:,}" if reference else "", text])
+    lines += rst_table(["Bench run", "Seed", "Window (ns)", "Length (ns)", "Release 1.0 window (ns)", "Workload"],
+                       workloads) + [""]
+
+    # limits
+    lines += heading("Limits", "-")
+    body = []
+
+    def references(test, key):
+        values = []
+        for _, figures in sources:
+            if key == "ratio":
+                values.append(ratio_of(figures, test))
+            elif key == "block":
+                values.append(mw(block_of(figures.get(test, {}))))
+            else:
+                values.append(mw(figures.get(test, {}).get(key)))
+        text = " / ".join(values) if any(values) else ""
+        return f"{text} mW" if text and key != "ratio" else text
+
+    for test, limit in args.ratio.items():
+        body.append([f"{ADJECTIVES.get(test, test).capitalize()} cell power against full load",
+                     f"at most {limit:g}%", f"{rows[test]['ratio']:.1f}%", references(test, "ratio"),
+                     "met" if rows[test]["ratio"] <= limit else "missed"])
+    for key, limits in (("block", args.block_limit), ("cells", args.cell_limit)):
+        for test, limit in limits.items():
+            what = "block power" if key == "block" else "cell power"
+            body.append([f"{ADJECTIVES.get(test, test).capitalize()} {what}", f"at most {limit:g} mW",
+                         f"{rows[test][key]:.3f} mW", references(test, key),
+                         "met" if rows[test][key] <= limit else "missed"])
+    lines += rst_table(["Limit", "Bar", run, "Release 1.0, published / detached", "Result"], body)
+    for test, limit in args.cell_limit.items():
+        old = published.get(test, {}).get("cells")
+        new = detached.get(test, {}).get("cells")
+        if old is None or new is None:
+            continue
+        origin = "release 1.0's published figure" if round(limit, 2) == round(old, 2) else \
+            f"set against release 1.0's published {old:.3f} mW"
+        lines += ["", f"The {ADJECTIVES.get(test, test)} cell-power bar of {limit:g} mW is {origin}. Release 1.0 "
+                      f"measured {new:.2f} mW by the method of this table, so the bar is the "
+                      f"{'stricter' if limit < new else 'looser'} one."]
     if gating:
+        old_gated, old_flops = RELEASE_10["gated"]
         lines += ["", f"Flops behind clock gates: {gating[0]:,} of {gating[1]:,} ({gating[2]:.1f}%, "
-                      f"at least {args.gating_target:.0f}%)."]
+                      f"at least {args.gating_target:g}%). Release 1.0 had {old_gated:,} of {old_flops:,} "
+                      f"({100.0 * old_gated / old_flops:.1f}%)."]
+    lines += [""]
+
+    # figures by window
+    lines += heading("Block", "-")
+    lines += by_window(["Cells", "SRAMs", "Block"], ["cells", "srams", "block"])
+    lines += heading("Standard cells", "-")
+    lines += by_window(["Clock", "Sequential", "Combinational", "Leakage", "Total", "Against full load"],
+                       CELL_GROUPS + ["Leakage", "cells"], ratio=True)
+    lines += heading("SRAMs", "-")
+    lines += by_window(["Macro clock pins", "Macro accesses", "Macro leakage", "Read-out nets", "Total"],
+                       ["sram_clock", "sram_access", "sram_leakage", "readout", "srams"])
+    rise, fall = rows[args.full]["clock_pin_pj"]
+    energy = f"{rise:.3f} pJ on every edge" if abs(rise - fall) < 5e-4 else \
+        f"{rise:.3f} pJ on each rising and {fall:.3f} pJ on each falling edge"
+    lines += [f"The macro's view charges {energy} that reaches its clock pin, whether or not ``{SRAM_ENABLE}`` is "
+              f"set, and nothing for a read or a write beyond the toggles of its input pins.", ""]
+    lines += ["Pins annotated from the trace: " + ", ".join(f"{test} {rows[test]['share']:.1f}%" for test in tests)
+              + ". Every connected pin took its activity from the trace, or from the clock definition at the "
+                "toggle rate that the trace shows for it, except the read-out pins, whose nets are counted with "
+                "the SRAMs.", ""]
+
+    # enables
+    lines += heading("SRAM enables", "-")
+    instances = sorted(rows[args.full]["sram_instances"])
+    if instances:
+        ports = sorted({args.sram_clocks[instance] for instance in instances})
+        lines += [f"The enable rate is the share of the cycles of the SRAM's clock port ({', '.join(ports)}) with "
+                  f"``{SRAM_ENABLE}`` at 1, as reads and writes (``{SRAM_WRITE}``), sampled from the same trace at "
+                  f"the port's rising edges. In parentheses is the share of those cycles with a rising edge at the "
+                  f"macro's own clock pin.", ""]
+        body = []
+        for instance in instances:
+            line = [instance]
+            for test in tests:
+                sram = rows[test]["sram_instances"][instance]
+                cycles = sram["cycles"]
+                line.append(f"{100.0 * (sram['enabled'] - sram['written']) / cycles:.1f} + "
+                            f"{100.0 * sram['written'] / cycles:.1f} ({100.0 * sram['edges'] / cycles:.1f})")
+            body.append(line)
+        lines += rst_table(["SRAM"] + [f"{WINDOW_NAMES.get(test, test)}, read + write (%)" for test in tests], body)
+    else:
+        lines += ["The netlist holds no SRAM."]
     with open(args.table, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+# instances, pins and the trace
+
+CLASSES = [
+    ("sram_clock", "SRAM clock pins"),
+    ("sram_access", "SRAM accesses"),
+    ("sram_leakage", "SRAM leakage"),
+    ("tree_cts", "clock tree: CTS buffers"),
+    ("tree_sram", "clock tree: SRAM clock buffers"),
+    ("tree_balance", "clock tree: balance buffers"),
+    ("tree_other", "clock tree: other buffers"),
+    ("gate", "clock gates"),
+    ("flop", "flops"),
+    ("hold", "hold buffers"),
+    ("logic", "other logic"),
+    ("physical", "fill, tap and decap"),
+]
+TREE_NAMES = [(r"^sram_clock_buffer_", "tree_sram"), (r"_balance_buffer_\d+$", "tree_balance"),
+              (r"^clkbuf_", "tree_cts")]
+HOLD_PREFIX = "hold"
+HOLD_CLASSES = [
+    ("scan", "scan-in connection"),
+    ("port", "input port to register"),
+    ("register", "register to register, D pin"),
+    ("gate", "clock-gate enable"),
+    ("sram", "SRAM input pin"),
+    ("other", "other"),
+]
+UNITS = [
+    (r"u_lookup\.u_lane\[", "lookup lanes"),
+    (r"u_lookup\.u_bank\[\d+\]\.u_arbiter\.", "bank arbiters"),
+    (r"u_lookup\.u_bank\[\d+\]\.u_extract\.", "bank extract muxes"),
+    (r"u_lookup\.u_bank\[\d+\]\.u_sram\.", "bank SRAM wrappers"),
+    (r"u_lookup\.u_crossbar\.", "return crossbar"),
+    (r"u_lookup\.u_score\.", "score"),
+    (r"u_lookup\.u_feed\.", "point feed"),
+    (r"u_lookup\.", "lookup control"),
+    (r"u_search\.u_coarse\.", "coarse list"),
+    (r"u_search\.", "search controller"),
+    (r"u_rotator\.", "rotator"),
+    (r"u_registers\.", "registers"),
+    (r"u_axil\.", "AXI4-Lite slave"),
+    (r"u_point_(input|port)\.", "point input"),
+    (r"u_point_[xy]\.", "point SRAM wrappers"),
+    (r"u_grid_loader\.", "grid loader"),
+    (r"u_result\.", "result"),
+    (r"u_resets\.", "reset control"),
+]
+# report_power adds its instances up in single precision, which left its total leakage 0.02% under the sum of
+# its own groups on the released layout
+TOLERANCE = 5e-4
+
+
+class Design:
+    """The netlist's connectivity, with its clock tree and the paths that its buffers sit on."""
+
+    def __init__(self, netlist, liberty, macro):
+        missing = netlist.connect(liberty)
+        if {cell for cell in missing if not cell_models.PHYSICAL.match(cell)}:
+            readers.fail(f"cells without Liberty: {sorted(missing)[:5]}")
+        self.netlist = netlist
+        self.liberty = liberty
+        self.macro = macro
+        self.cells = {name: cell for name, cell, _ in netlist.instances}
+        self.connections = {name: connections for name, _, connections in netlist.instances}
+        self.forward_memo = {}
+        self.unit_memo = {}
+        self.find_clock_tree()
+
+    def cell(self, instance):
+        return self.liberty.get(self.cells[instance])
+
+    def is_buffer(self, instance):
+        cell = self.cell(instance)
+        return cell is not None and readers.buffer_kind(cell) is not None
+
+    def net(self, instance, pin):
+        bits = self.connections[instance].get(pin)
+        return self.netlist.find(bits[0]) if bits else None
+
+    def input_net(self, instance):
+        return self.net(instance, readers.input_pins(self.cell(instance))[0])
+
+    def output_net(self, instance):
+        return self.net(instance, readers.output_pins(self.cell(instance))[0])
+
+    def output_pins(self, instance):
+        cell = self.cell(instance)
+        return [f"{instance}/{pin}" for pin in readers.output_pins(cell) if self.connections[instance].get(pin)]
+
+    def forward(self, instance):
+        """The first pins past a buffer that are not buffer inputs, with the buffers in between."""
+        if instance in self.forward_memo:
+            return self.forward_memo[instance]
+        ends = []
+        chain = []
+        nets = [self.output_net(instance)]
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for load, pin in self.netlist.loads.get(net, []):
+                if load != "port" and self.is_buffer(load):
+                    chain.append(load)
+                    nets.append(self.output_net(load))
+                else:
+                    ends.append((load, pin))
+        self.forward_memo[instance] = (ends, chain)
+        return ends, chain
+
+    def backward(self, instance):
+        """The first driver behind a buffer that is not a buffer, and the net that it drives."""
+        net = self.input_net(instance)
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            drivers = self.netlist.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None, net
+            driver, pin = drivers[0]
+            if driver == "port" or not self.is_buffer(driver):
+                return (driver, pin), net
+            net = self.input_net(driver)
+        return None, net
+
+    def find_clock_tree(self):
+        """Clock nets from every clock pin back through buffers and inverters to a clock gate or a port."""
+        self.sinks = {}
+        pending = []
+        for name, cell_name, connections in self.netlist.instances:
+            cell = self.liberty.get(cell_name)
+            if cell is None:
+                continue
+            for pin, info in cell["pins"].items():
+                if info["direction"] != "input" or not info["clock"] or not connections.get(pin):
+                    continue
+                kind = "gate" if cell["icg"] else "flop" if cell["ff"] else "sram" if cell_name == self.macro \
+                    else "other"
+                net = self.netlist.find(connections[pin][0])
+                self.sinks.setdefault(net, []).append((name, pin, kind))
+                pending.append(net)
+        self.clock_driver = {}
+        while pending:
+            net = pending.pop()
+            if net in self.clock_driver:
+                continue
+            drivers = self.netlist.drivers.get(net, [])
+            if len(drivers) != 1:
+                readers.fail(f"clock net {net} has {len(drivers)} drivers")
+            driver, pin = drivers[0]
+            if driver == "port":
+                self.clock_driver[net] = ("port", pin)
+            elif self.cell(driver)["icg"]:
+                self.clock_driver[net] = ("gate", driver)
+            elif self.is_buffer(driver):
+                self.clock_driver[net] = ("buffer", driver)
+                pending.append(self.input_net(driver))
+            else:
+                readers.fail(f"clock net {net} is driven by {self.cells[driver]} {driver}/{pin}, "
+                             f"neither a buffer, a clock gate nor a port")
+        self.tree = {driver: net for net, (kind, driver) in self.clock_driver.items() if kind == "buffer"}
+        self.children = {}
+        for buffer in self.tree:
+            self.children.setdefault(self.input_net(buffer), []).append(buffer)
+        self.gated = {buffer: self.root_of(self.input_net(buffer))[0] == "gate" for buffer in self.tree}
+        self.below_memo = {}
+
+    def root_of(self, net):
+        while self.clock_driver[net][0] == "buffer":
+            net = self.input_net(self.clock_driver[net][1])
+        return self.clock_driver[net]
+
+    def clock_port(self, net):
+        """The port at the top of a clock net, through buffers and clock gates, or None."""
+        seen = set()
+        kind, driver = self.root_of(net)
+        while kind == "gate" and driver not in seen:
+            seen.add(driver)
+            pins = [pin for pin, info in self.cell(driver)["pins"].items()
+                    if info["direction"] == "input" and info["clock"]]
+            net = self.net(driver, pins[0]) if len(pins) == 1 else None
+            if net not in self.clock_driver:
+                return None
+            kind, driver = self.root_of(net)
+        return driver if kind == "port" else None
+
+    def sram_clocks(self):
+        ports = {}
+        for net, sinks in self.sinks.items():
+            for instance, _, kind in sinks:
+                if kind == "sram":
+                    port = self.clock_port(net)
+                    if port:
+                        ports[instance] = port
+        return ports
+
+    def below(self, net):
+        """Buffers and sinks of the tree under a clock net, down to the clock gates."""
+        if net not in self.below_memo:
+            buffers = []
+            sinks = list(self.sinks.get(net, []))
+            for buffer in self.children.get(net, []):
+                inner_buffers, inner_sinks = self.below(self.tree[buffer])
+                buffers += [buffer] + inner_buffers
+                sinks += inner_sinks
+            self.below_memo[net] = (buffers, sinks)
+        return self.below_memo[net]
+
+    def cell_class(self, instance):
+        cell_name = self.cells[instance]
+        cell = self.liberty.get(cell_name)
+        if cell is None:
+            return "physical"
+        if instance in self.tree:
+            for pattern, label in TREE_NAMES:
+                if re.search(pattern, instance):
+                    return label
+            return "tree_other"
+        if cell["icg"]:
+            return "gate"
+        if cell["ff"] or cell["latch"]:
+            return "flop"
+        if instance.startswith(HOLD_PREFIX) and self.is_buffer(instance):
+            return "hold"
+        return "logic"
+
+    def unit(self, instance):
+        """The unit of a cell by its flattened name; a buffer that the flow added takes the unit that it drives."""
+        if instance in self.unit_memo:
+            return self.unit_memo[instance]
+        self.unit_memo[instance] = "top level"
+        label = None
+        if instance in self.tree:
+            label = "clock tree"
+        elif self.cells[instance] == self.macro:
+            label = "point SRAM inputs" if re.match(r"u_point_", instance) else "bank SRAM inputs"
+        else:
+            for pattern, name in UNITS:
+                if re.match(pattern, instance):
+                    label = name
+                    break
+        if label is None and self.is_buffer(instance):
+            ends, _ = self.forward(instance)
+            inside = [end for end, _ in ends if end != "port"]
+            label = self.unit(inside[0]) if inside else "ports" if ends else "top level"
+        self.unit_memo[instance] = label or "top level"
+        return self.unit_memo[instance]
+
+    def hold_path(self, instance):
+        """Path class of a hold buffer, from the pins past its chain and the driver behind it."""
+        ends, chain = self.forward(instance)
+        source, source_net = self.backward(instance)
+        classes = set()
+        for end, pin in ends:
+            cell = None if end == "port" else self.cell(end)
+            if cell is None:
+                classes.add("other")
+            elif self.cells[end] == self.macro:
+                classes.add("sram")
+            elif cell["icg"] and not cell["pins"][pin.split("[")[0]]["clock"] and pin != "SE":
+                classes.add("gate")
+            elif cell["ff"] and pin == "SI":
+                classes.add("scan")
+            elif cell["ff"] and pin == "D":
+                classes.add("port" if source and source[0] == "port" else "register")
+            else:
+                classes.add("other")
+        # a buffer that also serves a functional pin is counted with that pin
+        for label in ("sram", "gate", "port", "register", "other", "scan"):
+            if label in classes:
+                return label, ends, chain, source, source_net, classes - {label}
+        return "other", ends, chain, source, source_net, set()
+
+
+def read_table(path, columns):
+    rows = {}
+    for number, line in enumerate(readers.read_text(path).splitlines(), 1):
+        words = line.split()
+        if len(words) != columns:
+            readers.fail(f"{path}:{number}: unreadable line '{line[:80]}'")
+        rows[words[0].replace("\\", "")] = words[1:]
+    return rows
+
+
+def group_body(text, start):
+    depth = 1
+    for brace in re.finditer(r"[{}]", text[start:]):
+        depth += 1 if brace.group() == "{" else -1
+        if not depth:
+            return text[start:start + brace.start()]
+    readers.fail("unbalanced braces in a Liberty group")
+
+
+def clock_pin_energy(path, cell_name):
+    """Energy of one rise and of one fall at a macro's clock pin, in joules, where it does not depend on the slew."""
+    text = readers.read_text(path)
+    units = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", text)
+    volts = re.search(r'voltage_unit\s*:\s*"?([\d.]+)\s*(m?V)', text)
+    if not units or not volts:
+        readers.fail(f"{path}: no capacitance or voltage unit")
+    farads = float(units.group(1)) * {"pf": 1e-12, "ff": 1e-15}[units.group(2).lower()]
+    volt = float(volts.group(1)) * (1e-3 if volts.group(2) == "mV" else 1.0)
+    cell = re.search(rf"\bcell\s*\(\s*\"?{re.escape(cell_name)}\"?\s*\)\s*{{", text)
+    if not cell:
+        readers.fail(f"{path}: no cell {cell_name}")
+    cell_text = group_body(text, cell.end())
+    for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*{", cell_text):
+        body = group_body(cell_text, pin.end())
+        if not re.search(r"\bclock\s*:\s*true", body):
+            continue
+        if len(re.findall(r"\binternal_power\s*\(", body)) != 1 or re.search(r"\bwhen\s*:", body):
+            readers.fail(f"{path}: {pin.group(1)} has other than one unconditional internal power group")
+        energies = []
+        for edge in ("rise_power", "fall_power"):
+            table = re.search(rf"\b{edge}\s*\([^)]*\)\s*{{.*?values\s*\((.*?)\)", body, re.S)
+            values = {float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE]-?\d+)?", table.group(1))} \
+                if table else set()
+            if len(values) != 1:
+                readers.fail(f"{path}: the {edge} of {pin.group(1)} is missing or depends on the slew")
+            energies.append(values.pop() * farads * volt * volt)
+        return pin.group(1), energies[0], energies[1]
+    readers.fail(f"{path}: {cell_name} has no clock pin")
+
+
+SRAM_ENABLE = "ce_in"
+SRAM_WRITE = "we_in"
+
+
+def trace_counts(args, vcd, prefix):
+    """Reads the trace for each SRAM's enables at the rising edges of the clock port that it runs on, for the
+    edges that reach its own clock pin past its clock gate, and for the transitions of the pins whose activity
+    the power engine takes from the clock instead of the trace. Returns a problem or None."""
+    macros = sorted(name for name, fields in read_table(prefix + ".cells", 5).items() if fields[0] == args.macro)
+    unclocked = sorted(set(macros) - set(args.sram_clocks))
+    if unclocked:
+        return f"no clock port found for {unclocked[0]}"
+    clock_name = clock_pin_energy(args.macro_lib, args.macro)[0]
+    clocked = [name for name, fields in read_table(prefix + ".pins", 5).items() if fields[3] == "clock"]
+    root = ("power_trace", "bench", args.instance)
+    wanted = {}
+    for name in clocked:
+        instance, _, pin = name.rpartition("/")
+        wanted.setdefault((root + ((instance,) if instance else ()), pin), []).append(("pin", name))
+    for macro in macros:
+        for role, pin in (("clock", clock_name), ("enable", SRAM_ENABLE), ("write", SRAM_WRITE)):
+            wanted.setdefault((root + (macro,), pin), []).append(("sram", macro, role))
+    for port in sorted({args.sram_clocks[macro] for macro in macros}):
+        wanted.setdefault((root, port), []).append(("port", port))
+
+    codes = {}
+    scope = []
+    timescale = None
+    with open(vcd) as handle:
+        tokens = []
+        for line in handle:
+            tokens += line.split()
+            if "$enddefinitions" in tokens:
+                break
+            if tokens[-1] != "$end":
+                continue
+            if tokens[0] == "$scope":
+                scope.append(tokens[2])
+            elif tokens[0] == "$upscope":
+                scope.pop()
+            elif tokens[0] == "$timescale":
+                match = re.fullmatch(r"(\d+)\s*(s|ms|us|ns|ps|fs)", "".join(tokens[1:-1]))
+                if match:
+                    timescale = int(match.group(1)) * {"s": 1, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12,
+                                                       "fs": 1e-15}[match.group(2)]
+            elif tokens[0] == "$var":
+                codes.setdefault(tokens[3], []).extend(wanted.get((tuple(scope), tokens[4]), []))
+            tokens = []
+        codes = {code: keys for code, keys in codes.items() if keys}
+        found = {key for keys in codes.values() for key in keys}
+        missing = sorted(" ".join(key[1:]) for keys in wanted.values() for key in keys if key not in found)
+        if timescale is None:
+            return f"{vcd}: no timescale"
+        if missing:
+            return f"{vcd}: {len(missing)} signals not in the trace, such as {missing[0]}"
+
+        role_code = {}
+        port_code = {}
+        for code, keys in codes.items():
+            for key in keys:
+                if key[0] == "sram":
+                    role_code[(key[1], key[2])] = code
+                elif key[0] == "port":
+                    port_code[key[1]] = code
+        pin_clocks = {role_code[(macro, "clock")]: macro for macro in macros}
+        port_clocks = {}
+        for macro in macros:
+            port_clocks.setdefault(port_code[args.sram_clocks[macro]], []).append(macro)
+        settled = {}
+        current = {}
+        changed = set()
+        transitions = dict.fromkeys(codes, 0)
+        srams = {macro: {"cycles": 0, "edges": 0, "enabled": 0, "written": 0, "unknown": 0} for macro in macros}
+        first = last = None
+
+        def settle():
+            for code in changed:
+                old = settled.get(code)
+                new = current[code]
+                if old is not None and old != new and old in "01" and new in "01":
+                    transitions[code] += 1
+                if old != "0" or new != "1":
+                    continue
+                if code in pin_clocks:
+                    srams[pin_clocks[code]]["edges"] += 1
+                for macro in port_clocks.get(code, []):
+                    counts = srams[macro]
+                    counts["cycles"] += 1
+                    enable = settled.get(role_code[(macro, "enable")], "x")
+                    write = settled.get(role_code[(macro, "write")], "x")
+                    if enable == "1":
+                        counts["enabled"] += 1
+                        if write == "1":
+                            counts["written"] += 1
+                        elif write != "0":
+                            counts["unknown"] += 1
+                    elif enable != "0":
+                        counts["unknown"] += 1
+            for code in changed:
+                settled[code] = current[code]
+            changed.clear()
+
+        for line in handle:
+            head = line[:1]
+            if head == "#":
+                settle()
+                last = int(line[1:])
+                if first is None:
+                    first = last
+            elif head in "01xzXZ":
+                code = line[1:].strip()
+                if code in codes:
+                    current[code] = head.lower()
+                    changed.add(code)
+            elif head in "bB":
+                value, code = line[1:].split()
+                if code in codes:
+                    current[code] = value[-1].lower()
+                    changed.add(code)
+        settle()
+    if first is None or last <= first:
+        return f"{vcd}: no time steps"
+    counts = {"timescale_s": timescale, "first": first, "last": last, "duration_s": (last - first) * timescale,
+              "srams": srams, "transitions": {}}
+    for code, keys in codes.items():
+        for key in keys:
+            if key[0] == "pin":
+                counts["transitions"][key[1]] = transitions[code]
+    with open(prefix + ".trace.json.tmp", "w") as handle:
+        json.dump(counts, handle, indent=1)
+    os.replace(prefix + ".trace.json.tmp", prefix + ".trace.json")
+    return None
+
+
+def columns_add(total, values):
+    for index, value in enumerate(values):
+        total[index] += value
+
+
+def milliwatts(values):
+    return [1000.0 * value for value in values]
+
+
+
+def window_figures(args, design, test, window, volts, clock_pin):
+    """One window's figures in mW with the read-outs detached, and the problems that make them untrustworthy.
+    The instance, pin and class figures that the breakdown goes on with stay in watts."""
+    prefix = os.path.join(args.out, test)
+    problems = []
+    report, annotated, unannotated, parasitics = parse_power(prefix + ".power.txt")
+    attached = parse_power(prefix + ".attached.txt")[0]
+    share = 100.0 * annotated / max(1, annotated + unannotated)
+    problems += [f"{test}: {problem}" for problem in annotation_problems(args, prefix + ".power.txt")]
+    cells = read_table(prefix + ".cells", 5)
+    pins = read_table(prefix + ".pins", 5)
+    readouts = read_table(prefix + ".readouts", 6)
+    with open(prefix + ".trace.json") as handle:
+        trace = json.load(handle)
+
+    # every cell once, and every connected pin with its activity from the trace
+    if set(cells) != set(design.cells):
+        strays = sorted(set(cells) ^ set(design.cells))
+        problems.append(f"{test}: {len(strays)} cells differ between the netlist and the power session, "
+                        f"such as {strays[0]}")
+        return None, problems
+    origins = {}
+    strays = []
+    duration = trace["duration_s"]
+
+    def check_pin(name):
+        if name in readouts:
+            return
+        fields = pins.get(name)
+        if fields is None:
+            strays.append(f"{name} (not in the power session)")
+            return
+        density, origin = float(fields[1]), fields[3]
+        origins[origin] = origins.get(origin, 0) + 1
+        if origin in ("vcd", "constant"):
+            return
+        if origin == "clock" and name in trace["transitions"]:
+            seen = trace["transitions"][name] / duration
+            if abs(seen - density) <= 0.002 * density + 2.0 / duration:
+                return
+            strays.append(f"{name} (clock activity {density:.4g}/s, the trace {seen:.4g}/s)")
+            return
+        strays.append(f"{name} ({origin} activity {density:.4g}/s)")
+
+    for net, entries in list(design.netlist.drivers.items()) + list(design.netlist.loads.items()):
+        if net.startswith("$const"):
+            continue
+        for instance, pin in entries:
+            check_pin(pin if instance == "port" else f"{instance}/{pin}")
+    if strays:
+        problems.append(f"{test}: {len(strays)} pins without activity from the trace, such as "
+                        + ", ".join(strays[:4]))
+
+    # classes, with each macro split into its clock pin and its accesses
+    classes = {key: [0.0, 0.0, 0.0] for key, _ in CLASSES}
+    counts = dict.fromkeys(classes, 0)
+    srams = {}
+    for instance, (cell_name, internal, switching, leakage) in cells.items():
+        values = [float(internal), float(switching), float(leakage)]
+        if not all(math.isfinite(value) for value in values):
+            problems.append(f"{test}: {instance} has no finite power ({internal}, {switching}, {leakage})")
+            continue
+        if cell_name == args.macro:
+            density = float(pins[f"{instance}/{clock_pin[0]}"][1])
+            clock = density / 2.0 * (clock_pin[1] + clock_pin[2])
+            if clock > values[0] * (1 + TOLERANCE):
+                problems.append(f"{test}: {instance} clock pin {clock:.4g} W over its internal power {values[0]:.4g} W")
+            srams[instance] = {"clock": clock, "access": values[0] - clock + values[1], "leakage": values[2]}
+            columns_add(classes["sram_clock"], [clock, 0.0, 0.0])
+            columns_add(classes["sram_access"], [values[0] - clock, values[1], 0.0])
+            columns_add(classes["sram_leakage"], [0.0, 0.0, values[2]])
+            for key in ("sram_clock", "sram_access", "sram_leakage"):
+                counts[key] += 1
+            continue
+        key = design.cell_class(instance)
+        columns_add(classes[key], values)
+        counts[key] += 1
+    total = [0.0, 0.0, 0.0]
+    for values in classes.values():
+        columns_add(total, values)
+    for index, column in enumerate(["internal", "switching", "leakage"]):
+        expected = report["Total"][index]
+        if abs(total[index] - expected) > TOLERANCE * abs(expected) + 1e-9:
+            problems.append(f"{test}: the classes' {column} power {total[index]:.6e} W does not add up to "
+                            f"report_power's {expected:.6e} W")
+
+    # read-out nets, outside report_power
+    readout_power = {}
+    for pin, (net, capacitance, density, _, origin) in readouts.items():
+        if origin != "vcd":
+            problems.append(f"{test}: read-out net {net} has {origin} activity")
+        instance = pin.rpartition("/")[0]
+        readout_power[instance] = readout_power.get(instance, 0.0) + 0.5 * float(capacitance) * volts * volts \
+            * float(density)
+    for instance in sorted(set(readout_power) - set(srams)):
+        problems.append(f"{test}: read-out pins of {instance}, which is no {args.macro}")
+    for instance in srams:
+        srams[instance]["readout"] = readout_power.get(instance, 0.0)
+        enables = trace["srams"].get(instance)
+        if not enables or not enables.get("cycles"):
+            problems.append(f"{test}: no edge of the clock port of {instance} in the trace")
+            continue
+        if enables["unknown"]:
+            problems.append(f"{test}: {instance} has an unknown enable or write at {enables['unknown']} edges")
+        srams[instance].update(enables)
+
+    # the table's figures, each checked against report_power's own totals
+    row = {group: 1000.0 * (report[group][0] + report[group][1]) for group in CELL_GROUPS}
+    row["Leakage"] = 1000.0 * sum(report[group][2] for group in CELL_GROUPS)
+    row["cells"] = 1000.0 * sum(report[group][3] for group in CELL_GROUPS)
+    row["attached_cells"] = 1000.0 * (attached["Total"][3] - attached["Macro"][3] - attached["Pad"][3])
+    for key, part in (("sram_clock", "clock"), ("sram_access", "access"), ("sram_leakage", "leakage"),
+                      ("readout", "readout")):
+        row[key] = 1000.0 * sum(sram[part] for sram in srams.values())
+    macros = row["sram_clock"] + row["sram_access"] + row["sram_leakage"]
+    row["srams"] = macros + row["readout"]
+    row["block"] = row["cells"] + row["srams"]
+    slack = 1000.0 * TOLERANCE * report["Total"][3] + 1e-6
+    outside = 1000.0 * (report["Total"][3] - report["Macro"][3] - report["Pad"][3])
+    if abs(row["cells"] - outside) > slack:
+        problems.append(f"{test}: the clock, sequential and combinational groups ({row['cells']:.6f} mW) do not add "
+                        f"up to report_power's total less its macros and pads ({outside:.6f} mW)")
+    if abs(macros - 1000.0 * report["Macro"][3]) > slack:
+        problems.append(f"{test}: the macros' clock pins, accesses and leakage ({macros:.6f} mW) do not add up to "
+                        f"report_power's macro group ({1000.0 * report['Macro'][3]:.6f} mW)")
+    for key, value in row.items():
+        if not math.isfinite(value) or value < 0.0:
+            problems.append(f"{test}: {key} comes out at {value} mW")
+    row.update(window=window, share=share, parasitics=parasitics, report=report, origins=origins,
+               sram_instances=srams, clock_pin_pj=[clock_pin[1] * 1e12, clock_pin[2] * 1e12],
+               context={"cells": cells, "pins": pins, "classes": classes, "counts": counts, "total": total})
+    return row, problems
+
+
+def window_breakdown(args, design, row, areas):
+    """Cell power of one window by unit, hold buffer path and clock branch, in watts."""
+    cells = row["context"]["cells"]
+    pins = row["context"]["pins"]
+    srams = row["sram_instances"]
+    period = row["window"].get("period_ps")
+    if not period:
+        readers.fail("the bench printed no core period")
+
+    def power_of(instances):
+        values = [0.0, 0.0, 0.0]
+        for instance in instances:
+            columns_add(values, [float(value) for value in cells[instance][1:]])
+        return values
+
+    def density_of(pin_names):
+        return [float(pins[name][1]) if name in pins else 0.0 for name in pin_names]
+
+    # units
+    units = {}
+    for instance in design.cells:
+        if design.cells[instance] == args.macro or design.cell_class(instance) == "physical":
+            continue
+        unit = units.setdefault(design.unit(instance), {"cells": 0, "hold": 0, "power": [0.0, 0.0, 0.0],
+                                                         "hold_power": [0.0, 0.0, 0.0]})
+        unit["cells"] += 1
+        values = [float(value) for value in cells[instance][1:]]
+        columns_add(unit["power"], values)
+        if design.cell_class(instance) == "hold":
+            unit["hold"] += 1
+            columns_add(unit["hold_power"], values)
+
+    # hold buffers by the path they sit on
+    holds = {label: {"count": 0, "mixed": {}, "masters": {}, "area": 0.0, "power": [0.0, 0.0, 0.0], "toggling": 0,
+                     "toggles": 0.0, "sources": {}, "units": {}} for label, _ in HOLD_CLASSES}
+    for instance in design.cells:
+        if design.cell_class(instance) != "hold":
+            continue
+        label, _, _, source, source_net, mixed = design.hold_path(instance)
+        entry = holds[label]
+        entry["count"] += 1
+        for other in mixed:
+            entry["mixed"][other] = entry["mixed"].get(other, 0) + 1
+        master = design.cells[instance]
+        entry["masters"][master] = entry["masters"].get(master, 0) + 1
+        entry["area"] += areas.get(master, 0.0)
+        values = [float(value) for value in cells[instance][1:]]
+        columns_add(entry["power"], values)
+        toggles = sum(density_of(design.output_pins(instance))) * period * 1e-12
+        entry["toggles"] += toggles
+        entry["toggling"] += toggles > 0
+        if source is None:
+            where, unit = f"net {source_net} (no single driver)", "none"
+        elif source[0] == "port":
+            where, unit = f"port {source[1]}", "ports"
+        else:
+            where, unit = f"{source[0]}/{source[1]}", design.unit(source[0])
+        for key, name in (("sources", where), ("units", unit)):
+            mine = entry[key].setdefault(name, [0, 0.0, 0.0])
+            mine[0] += 1
+            mine[1] += sum(values)
+            mine[2] += toggles
+
+    # clock tree: ungated and gated, and branches that switch over closed gates and idle sinks
+    tree = {"ungated": [0.0, 0.0, 0.0], "gated": [0.0, 0.0, 0.0], "ungated_buffers": 0, "gated_buffers": 0}
+    for buffer in design.tree:
+        side = "gated" if design.gated[buffer] else "ungated"
+        columns_add(tree[side], [float(value) for value in cells[buffer][1:]])
+        tree[side + "_buffers"] += 1
+
+    def sink_idle(instance, pin, kind):
+        if kind in ("gate", "flop"):
+            return sum(density_of(design.output_pins(instance))) == 0.0
+        if kind == "sram":
+            return srams.get(instance, {}).get("enabled", 1) == 0
+        return False
+
+    idle_nets = {}
+    for net in design.clock_driver:
+        _, sinks = design.below(net)
+        idle_nets[net] = bool(sinks) and all(sink_idle(*sink) for sink in sinks)
+    branches = []
+    for buffer, net in design.tree.items():
+        if not idle_nets[net] or design.gated[buffer]:
+            continue
+        if sum(density_of(design.output_pins(buffer))) == 0.0:
+            continue
+        parent = design.input_net(buffer)
+        if idle_nets.get(parent) and design.clock_driver[parent][0] == "buffer":
+            continue
+        buffers, sinks = design.below(net)
+        members = [buffer] + buffers
+        kinds = {}
+        for _, _, kind in sinks:
+            kinds[kind] = kinds.get(kind, 0) + 1
+        sink_cells = [instance for instance, _, kind in sinks if kind != "sram"]
+        sram_clock = sum(srams[instance]["clock"] for instance, _, kind in sinks if kind == "sram")
+        branches.append({"buffer": buffer, "net": net, "buffers": len(members), "power": power_of(members),
+                         "sinks": kinds, "sink_power": power_of(sink_cells), "sram_clock": sram_clock})
+    branches.sort(key=lambda branch: -sum(branch["power"]))
+
+    context = row["context"]
+    report = row["report"]
+    return {"classes": context["classes"], "counts": context["counts"], "total": context["total"],
+            "report_total": report["Total"][:3], "cells": row["cells"] / 1000.0,
+            "attached_cells": row["attached_cells"] / 1000.0, "srams": srams, "units": units, "holds": holds,
+            "tree": tree, "branches": branches, "origins": row["origins"], "period_ps": period}
+
+
+def file_md5(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def breakdown(args, tests, windows, rows, libraries, lefs, design, volts):
+    """Power of each window by cell class, unit, hold path and clock branch, with the SRAMs' enable rates."""
+    degrees = corner_of(libraries)[1]
+    areas = {name: macro["width"] * macro["height"] for name, macro in readers.read_lef_macros(lefs).items()}
+    layout = args.def_path or args.netlist
+    origin = {"layout": layout, "md5": file_md5(layout), "run": args.run_name, "checkout": provenance(layout),
+              "corner": f"{args.corner} ({volts:g} V, {degrees:g} C)", "seed": args.seed,
+              "clock_pin_energy_pj": rows[tests[0]]["clock_pin_pj"]}
+    print(f"breakdown         {layout} (md5 {origin['md5']}), {len(design.tree)} clock tree buffers, "
+          f"{sum(1 for instance in design.cells if design.cell_class(instance) == 'hold')} hold buffers")
+    figures_of = {}
+    for test in tests:
+        figures = window_breakdown(args, design, rows[test], areas)
+        figures["window"] = {key: windows[test][key] for key in ("start", "end")}
+        figures["provenance"] = {key: origin[key] for key in ("layout", "md5", "run", "checkout")}
+        figures_of[test] = figures
+        print(f"{test}: by cell class (internal, switching, leakage, total)")
+        for key, label in CLASSES:
+            values = milliwatts(figures["classes"][key])
+            print(f"  {label:36s} {values[0]:9.4f} {values[1]:9.4f} {values[2]:9.4f} {sum(values):9.4f} mW")
+        for label, values in (("sum of classes", figures["total"]), ("report_power", figures["report_total"])):
+            values = milliwatts(values)
+            print(f"  {label:36s} {values[0]:9.4f} {values[1]:9.4f} {values[2]:9.4f} {sum(values):9.4f} mW")
+        readout = 1000.0 * sum(sram["readout"] for sram in figures["srams"].values())
+        print(f"  SRAM read-out nets, outside report_power {readout:.4f} mW")
+
+    output = {"provenance": origin, "windows": figures_of}
+    path = os.path.join(args.out, "breakdown.json")
+    with open(path, "w") as handle:
+        json.dump(output, handle, indent=1, default=list)
+    write_breakdown_tables(tests, figures_of, origin, os.path.join(args.out, "breakdown.rst"))
+    print(f"breakdown files   {path}, {os.path.join(args.out, 'breakdown.rst')}")
+
+
+def write_breakdown_tables(tests, windows, origin, path):
+    def mw(value, digits=3):
+        return f"{1000.0 * value:.{digits}f}"
+
+    run = f"{origin['run']}, " if origin["run"] else ""
+    lines = [".. generated by checks/power.py --breakdown", "",
+             f"Layout {run}{origin['layout']} (md5 {origin['md5']}), checks at {origin['checkout']}, corner "
+             f"{origin['corner']}, bench seed {origin['seed']}. Windows: "
+             + ", ".join(f"{test} {windows[test]['window']['start']:,} to {windows[test]['window']['end']:,} ns"
+                         for test in tests)
+             + ". Figures in mW, the SRAM's from its typical-only view (estimates).", ""]
+
+    for test in tests:
+        figures = windows[test]
+        body = []
+        for key, label in CLASSES:
+            values = figures["classes"][key]
+            body.append([label, f"{figures['counts'][key]:,}"] + [mw(value) for value in values] + [mw(sum(values))])
+        body.append(["sum of classes", ""] + [mw(value) for value in figures["total"]] + [mw(sum(figures["total"]))])
+        body.append(["report_power", ""] + [mw(value) for value in figures["report_total"]]
+                    + [mw(sum(figures["report_total"]))])
+        readout = sum(sram["readout"] for sram in figures["srams"].values())
+        body.append(["SRAM read-out nets (outside report_power)", ""] + ["", mw(readout), "", mw(readout)])
+        lines += [f"{test}: by cell class", "", *rst_table(["Class", "Cells", "Internal", "Switching", "Leakage",
+                                                            "Total"], body), ""]
+
+    names = sorted({unit for figures in windows.values() for unit in figures["units"]},
+                   key=lambda unit: -sum(windows[tests[0]]["units"].get(unit, {"power": [0.0]})["power"]))
+    body = []
+    for unit in names:
+        first = windows[tests[0]]["units"].get(unit, {"cells": 0, "hold": 0})
+        body.append([unit, f"{first['cells']:,}", f"{first['hold']:,}"]
+                    + [mw(sum(windows[test]["units"][unit]["power"])) if unit in windows[test]["units"] else ""
+                       for test in tests]
+                    + [mw(sum(windows[tests[0]]["units"][unit]["hold_power"]))])
+    lines += ["Cell power by unit", "", *rst_table(["Unit", "Cells", "Hold buffers"] + tests
+                                                   + [f"Hold buffers, {tests[0]}"], body), ""]
+
+    body = []
+    for key, label in HOLD_CLASSES:
+        entry = windows[tests[0]]["holds"][key]
+        row = [label, f"{entry['count']:,}", f"{entry['area']:.1f}"]
+        for test in tests:
+            hold = windows[test]["holds"][key]
+            count = max(1, hold["count"])
+            row += [mw(sum(hold["power"])),
+                    f"{hold['toggles'] / count:.3f} ({100.0 * hold['toggling'] / count:.0f}%)"]
+        body.append(row)
+    header = ["Path", "Buffers", "Area (um2)"]
+    for test in tests:
+        header += [test, "Toggles a cycle"]
+    lines += ["Hold buffers by path", "", *rst_table(header, body), ""]
+    for key, label in HOLD_CLASSES:
+        entry = windows[tests[0]]["holds"][key]
+        if not entry["count"]:
+            continue
+        masters = ", ".join(f"{count:,} {master}" for master, count in sorted(entry["masters"].items(),
+                                                                                key=lambda item: -item[1]))
+        mixed = ", ".join(f"{count:,} of them also reach pins of the class '{dict(HOLD_CLASSES)[other]}'"
+                          for other, count in sorted(entry["mixed"].items()))
+        units = sorted(entry["units"].items(), key=lambda item: -item[1][1])[:5]
+        top = sorted(entry["sources"].items(), key=lambda item: -item[1][1])[:5]
+        lines += [f"{label}: {masters}{'; ' + mixed if mixed else ''}. Driving units in {tests[0]}: "
+                  + "; ".join(f"{unit} ({count:,} buffers, {mw(power)} mW, {toggles / count:.3f} toggles a cycle)"
+                              for unit, (count, power, toggles) in units)
+                  + ". Largest drivers: " + "; ".join(f"{where} ({count} buffers, {mw(power)} mW, "
+                                                      f"{toggles / count:.3f} toggles a cycle)"
+                                                      for where, (count, power, toggles) in top) + ".", ""]
+
+    body = []
+    for side in ("ungated", "gated"):
+        row = [side, f"{windows[tests[0]]['tree'][side + '_buffers']:,}"]
+        row += [mw(sum(windows[test]["tree"][side])) for test in tests]
+        body.append(row)
+    lines += ["Clock tree buffers", "", *rst_table(["Part", "Buffers"] + tests, body), ""]
+
+    for test in tests:
+        branches = windows[test]["branches"]
+        if not branches:
+            continue
+        body = []
+        for branch in branches:
+            sinks = ", ".join(f"{count} {kind}" for kind, count in sorted(branch["sinks"].items()))
+            body.append([branch["buffer"], branch["net"], str(branch["buffers"]), sinks, mw(sum(branch["power"])),
+                         mw(sum(branch["sink_power"])), mw(branch["sram_clock"])])
+        total = [sum(sum(branch[key]) if isinstance(branch[key], list) else branch[key] for branch in branches)
+                 for key in ("power", "sink_power", "sram_clock")]
+        body.append(["all", "", str(sum(branch["buffers"] for branch in branches)), ""] + [mw(value) for value in total])
+        lines += [f"{test}: branches that switch over closed gates and idle sinks", "",
+                  *rst_table(["Top buffer", "Net", "Buffers", "Sinks", "Buffers (mW)", "Sinks (mW)",
+                              "SRAM clock pins (mW)"], body), ""]
+
+    body = []
+    for instance in sorted(windows[tests[0]]["srams"]):
+        row = [instance]
+        for test in tests:
+            sram = windows[test]["srams"][instance]
+            cycles = sram["cycles"]
+            row += [f"{100.0 * sram['enabled'] / cycles:.1f}",
+                    f"{100.0 * (sram['enabled'] - sram['written']) / cycles:.1f} / "
+                    f"{100.0 * sram['written'] / cycles:.1f}",
+                    f"{mw(sram['clock'])} / {mw(sram['access'])} / {mw(sram['readout'])}"]
+        body.append(row)
+    header = ["SRAM"]
+    for test in tests:
+        header += [f"{test} enabled %", "read / write %", "clock / access / read-out (mW)"]
+    lines += ["SRAM enables and power", "", *rst_table(header, body)]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+
+def limits(items, unit):
+    parsed = {}
+    for item in items:
+        name, _, value = item.partition("=")
+        try:
+            parsed[name] = float(value)
+        except ValueError:
+            raise SystemExit(f"error: '{item}' is no WINDOW={unit}")
+    return parsed
 
 
 def main():
@@ -348,8 +1449,13 @@ def main():
     parser.add_argument("--bench-include", nargs="*", default=["tb"])
     parser.add_argument("--timescale", default="1ns/1ps")
     parser.add_argument("--models", nargs="*", default=["sim/fakeram7_256x256.sv"])
-    parser.add_argument("--full", default="workload")
-    parser.add_argument("--ratio", nargs="*", default=["idle=15", "partial=40"])
+    parser.add_argument("--full", default="workload", help="the bench run that gives full load")
+    parser.add_argument("--ratio", nargs="+", required=True, metavar="WINDOW=PERCENT",
+                        help="the other bench runs, each with its most cell power against full load")
+    parser.add_argument("--block-limit", nargs="*", default=[], metavar="WINDOW=MW",
+                        help="most block power, standard cells and SRAMs, in a window")
+    parser.add_argument("--cell-limit", nargs="*", default=[], metavar="WINDOW=MW",
+                        help="most standard-cell power in a window")
     parser.add_argument("--whole-run", action="store_true",
                         help="trace each run from its start to its end instead of the window that the bench prints")
     parser.add_argument("--gating-target", type=float, default=0.0,
@@ -364,10 +1470,18 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--keep-vcd", action="store_true")
+    parser.add_argument("--breakdown", action="store_true",
+                        help="also break each window's power down by cell class, unit, hold buffer path and clock "
+                             "branch")
+    parser.add_argument("--reuse", action="store_true",
+                        help="read the bench logs, power reports and trace counts that an earlier run left in --out "
+                             "instead of simulating again")
     parser.add_argument("--out", default="build/checks/power")
     parser.add_argument("--cache", default=readers.default_cache())
     args = parser.parse_args()
-    args.ratio = {name: float(limit) for name, limit in (item.split("=") for item in args.ratio)}
+    args.ratio = limits(args.ratio, "PERCENT")
+    args.block_limit = limits(args.block_limit, "MW")
+    args.cell_limit = limits(args.cell_limit, "MW")
     return readers.run_check("power", lambda: check(args))
 
 

@@ -95,13 +95,23 @@ def x_top():
 
 
 def power_netlist():
-    """Flops that toggle in every cycle, whatever the test."""
-    body = ["TIEHIx1_ASAP7_75t_L tie (.H(tie_high));"]
+    """Flops that toggle in every cycle, whatever the test, and an SRAM that a two-bit count writes and reads:
+    ones to word 1 and zeros to word 0, then both back, so that its read-outs toggle."""
+    body = ["TIEHIx1_ASAP7_75t_L tie (.H(tie_high));", "TIELOx1_ASAP7_75t_L tie_low_cell (.L(tie_low));"]
     for index in range(8):
         body.append(f"DFFASRHQNx1_ASAP7_75t_L toggle_{index} (.CLK(clk), .D(q[{index}]), .RESETN(rst_n), "
                     f".SETN(tie_high), .QN(q[{index}]));")
-    return module("power_example", ["clk", "rst_n", "q"], ["input clk, rst_n;", "output [7:0] q;", "wire tie_high;"],
-                  body)
+    body += ["XOR2xp5_ASAP7_75t_L count_xor (.A(q[0]), .B(count_qn), .Y(count_d));",
+             "DFFASRHQNx1_ASAP7_75t_L count_1 (.CLK(clk), .D(count_d), .RESETN(rst_n), .SETN(tie_high), "
+             ".QN(count_qn));",
+             "fakeram7_256x256 sram (.clk(clk), .ce_in(tie_high), .we_in(count_qn), "
+             f".addr_in({{{', '.join(['tie_low'] * 7 + ['q[0]'])}}}), .wd_in({{{', '.join(['q[0]'] * 256)}}}), "
+             ".rd_out(read));"]
+    for index in range(256):
+        body.append(f"{BUFFER} read_buffer_{index} (.A(read[{index}]), .Y(data[{index}]));")
+    return module("power_example", ["clk", "rst_n", "q", "data"],
+                  ["input clk, rst_n;", "output [7:0] q;", "output [255:0] data;",
+                   "wire tie_high, tie_low, count_d, count_qn;", "wire [255:0] read;"], body)
 
 
 POWER_BENCH = """`timescale 1ns/1ps
@@ -109,12 +119,14 @@ module power_example_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic [7:0] q;
+  logic [255:0] data;
   string test_name;
-  power_example dut (.clk(clk), .rst_n(rst_n), .q(q));
+  power_example dut (.clk(clk), .rst_n(rst_n), .q(q), .data(data));
   always #0.4715 clk = ~clk;
   initial begin
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    $display("test %s, core period 943 ps", test_name);
     #2 rst_n = 1'b1;
     #10;
     $display("FIGURE %s_start_ns %0d", test_name, 12);

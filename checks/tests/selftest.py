@@ -4,11 +4,28 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CHECKS = os.path.dirname(HERE)
+
+
+def doctored_copy(source, target):
+    """A copy of a power run whose full-load report gives 1% more total internal power than its instances."""
+    if os.path.isdir(target):
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    path = os.path.join(target, "workload.power.txt")
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^(Total\s+)(\S+)", text, re.M)
+    if not match:
+        raise LookupError(f"no Total row in {path}")
+    text = text[:match.start(2)] + f"{float(match.group(2)) * 1.01:.6e}" + text[match.end(2):]
+    with open(path, "w") as handle:
+        handle.write(text)
 
 
 def cases(args):
@@ -22,7 +39,10 @@ def cases(args):
     power = python + [os.path.join(CHECKS, "power.py"), "--netlist", f"{inputs}/power_example.v",
                       "--sdc", f"{inputs}/power_example.sdc", "--bench-top", "power_example_tb",
                       "--bench-files", f"{inputs}/power_example_tb.sv", "--bench-include",
-                      "--platform", args.platform, "--simulate", args.simulate, "--cache", args.cache]
+                      "--platform", args.platform, "--simulate", args.simulate, "--cache", args.cache,
+                      "--ratio", "idle=15", "partial=40"]
+    # the bars run again on the good run's reports, each set below what the example draws
+    good = [f"{work}/power_good", "--reuse", "--ratio", "idle=150", "partial=150"]
     scan = python + [os.path.join(CHECKS, "scan_shift.py")] + libraries
     utilization = python + [os.path.join(CHECKS, "utilization.py"), "--lef"] + args.lefs
     return [
@@ -61,12 +81,30 @@ def cases(args):
          r"miss: chain 3: \d+ bits wrong"),
         ("scan_shift cut", scan + ["--netlist", f"{inputs}/scan_cut.v", "--out", f"{work}/scan_cut"], False,
          r"miss: chain 5: after 1 cells"),
-        ("power good", power + ["--ratio", "idle=150", "partial=150", "--out", f"{work}/power_good"], True, None),
+        ("power good", power + ["--ratio", "idle=150", "partial=150", "--block-limit", "workload=100", "idle=100",
+                                "partial=100", "--cell-limit", "workload=100", "--table",
+                                f"{work}/power_good_table.rst", "--out", f"{work}/power_good"], True, None),
         ("power bad", power + ["--out", f"{work}/power_bad"], False,
          r"miss: idle is 100\.0% of full load.*miss: partial is 100\.0% of full load"),
+        ("power full-load cells", power + ["--cell-limit", "workload=0.01", "--out"] + good, False,
+         r"miss: workload cell power is \d+\.\d+ mW, over 0\.01 mW"),
+        ("power full-load block", power + ["--block-limit", "workload=1", "--out"] + good, False,
+         r"miss: workload block power is \d+\.\d+ mW, over 1 mW"),
+        ("power idle block", power + ["--block-limit", "idle=1", "--out"] + good, False,
+         r"miss: idle block power is \d+\.\d+ mW, over 1 mW"),
+        ("power partial block", power + ["--block-limit", "partial=1", "--out"] + good, False,
+         r"miss: partial block power is \d+\.\d+ mW, over 1 mW"),
+        ("power not adding up", power + ["--out", f"{work}/power_doctored", "--reuse", "--ratio", "idle=150",
+                                         "partial=150"], False,
+         r"miss: workload: the classes' internal power .* does not add up to report_power's",
+         lambda: doctored_copy(f"{work}/power_good", f"{work}/power_doctored")),
+        ("power breakdown good", power + ["--breakdown", "--out"] + good, True, None),
         ("power stale layout", power + ["--def", f"{inputs}/power_stale.def", "--ratio", "idle=150", "partial=150",
                                         "--out", f"{work}/power_stale"], False,
          r"miss: workload: only \d+\.\d% of pins annotated from the trace"),
+        ("power breakdown stale", power + ["--def", f"{inputs}/power_stale.def", "--ratio", "idle=150",
+                                           "partial=150", "--breakdown", "--out", f"{work}/power_breakdown_stale"],
+         False, r"miss: workload: only \d+\.\d% of pins annotated from the trace.*miss: no breakdown"),
         ("power missing", power + ["--netlist", f"{inputs}/absent.v", "--out", f"{work}/power_absent"], False,
          r"missing netlist"),
     ]
@@ -88,8 +126,15 @@ def main():
 
     passed = 0
     failed = 0
-    for name, command, should_pass, reason in cases(args):
+    for name, command, should_pass, reason, *prepare in cases(args):
         if args.only and not any(word in name for word in args.only):
+            continue
+        try:
+            for step in prepare:
+                step()
+        except (OSError, LookupError) as error:
+            print(f"WRONG {name:28s} could not prepare the input: {error}")
+            failed += 1
             continue
         run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         log = os.path.join(args.out, re.sub(r"\W+", "_", name) + ".log")
