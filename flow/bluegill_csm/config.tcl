@@ -82,6 +82,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 # clock tree and repair, in ps
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set gated_root_buffer BUFx6f_ASAP7_75t_SL
 set clock_estimate_layer M5
 set clock_balance_corner slow
 set sram_gate_master ICGx4_ASAP7_75t_SL

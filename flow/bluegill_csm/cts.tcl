@@ -26,6 +26,23 @@ foreach {iterm net} [macro_clock_pins] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew \
     -sink_clustering_size $sink_cluster_size
 
+# the tree builder puts its root buffer after every clock gate too, where a gate's own drive and a smaller
+# buffer serve the few leaf buffers below it; the root buffer's internal power switches with every open cycle
+set block [ord::get_db_block]
+set gated_roots 0
+foreach inst [$block getInsts] {
+    set input [$inst getFirstInput]
+    if {$input eq "NULL" || [$inst getMaster] ne [[ord::get_db] findMaster $clock_root_buffer]} {
+        continue
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $gated_root_buffer]
+        incr gated_roots
+    }
+}
+puts "$gated_roots root buffers after clock gates resized to $gated_root_buffer"
+
 # each gate sits at its SRAM clock pin, on the faster Vt, and its clock pin hangs on the net of the ungated
 # tree that brings the SRAM pin closest to its target. The bank SRAMs aim at the mean register arrival, as
 # their inputs come from registers beside them. The point SRAMs take their write data from the point input
