@@ -208,14 +208,14 @@ sign-off's bench check (run record R03). Model tests are functions of
      - minor
      - The mask was removed (G2). A mutant of the gate's test enable is equally
        invisible to the locked testbench and is listed if it survives.
-     - sign-off mutant check (run record R10)
+     - sign-off mutant check (run record R12)
    * - G4
      - The change quoted more than 300 ps of enable slack on every SRAM.
        Against the gate's own clock, which comes earlier than the SRAM pin by
        the gate's delay, the point SRAMs keep about 225 ps.
      - minor
      - The plan gives the enable slack measured on the 1.1 layout.
-     - setup to the gates' enable pins at SS (run record R10)
+     - setup to the gates' enable pins at SS (run record R12)
    * - G5
      - The flow took the gate's delay as 30 ps, about half of the ICGx4's
        57 ps at SS into the SRAM pin, so the SRAM pins would land about 12 ps
@@ -232,4 +232,4 @@ sign-off's bench check (run record R03). Model tests are functions of
      - moderate
      - Fixed with G2: the gates are open in shift, as in 1.0.
      - sign-off constrained and slack checks in the shift mode (run record
-       R10)
+       R12)

@@ -3,8 +3,8 @@ Integration notes
 
 Bluegill-CSM is delivered as one hard macro, ``bluegill_csm``, of 309.96 by
 221.40 um. ``make views`` writes its views from the final layout into
-``build/views/``. Figures below come from the layout of commit 8dcc71b (sign-off
-run R07) unless another run is named.
+``build/views/``. Figures below come from the layout of commit ca200ee (sign-off
+run R12, release 1.1) unless another run is named.
 
 Views
 -----
@@ -42,10 +42,10 @@ register it picked, as ``-reference_pin`` of the input and output delays:
 =====  ========  ==================================================  =================  =================
 Mode   Clock     Reference register (clock pin)                      SS: pin / mean     FF: pin / mean
 =====  ========  ==================================================  =================  =================
-func   core_clk  ``u_point_input.g_slot[14].x_value[10]$_DFF_P_``    236.4 / 236.5 ps   152.1 / 151.6 ps
-func   cfg_clk   ``u_axil.rdata_q[21]$_DFF_P_``                      209.8 / 209.7 ps   132.6 / 132.0 ps
-shift  core_clk  ``u_grid_loader.match_busy$_DFFE_PP_``              235.7 / 233.9 ps   147.8 / 148.1 ps
-shift  cfg_clk   ``u_axil.data_full$_DFF_P_``                        205.0 / 205.8 ps   128.5 / 129.2 ps
+func   core_clk  ``u_search.u_coarse.entry_key[244]$_DFFE_PP_``      223.3 / 223.4 ps   143.3 / 143.4 ps
+func   cfg_clk   ``u_axil.rdata_q[16]$_DFF_P_``                      205.5 / 204.5 ps   131.0 / 131.0 ps
+shift  core_clk  ``u_point_input.u_skid.ready_q$_DFF_P_``            213.8 / 212.8 ps   138.2 / 137.4 ps
+shift  cfg_clk   ``u_axil.write_phase$_DFFE_PP_``                    200.8 / 200.9 ps   130.1 / 130.2 ps
 =====  ========  ==================================================  =================  =================
 
 In shift mode scan_en holds every clock gate open, and OpenSTA then passes no
@@ -56,14 +56,14 @@ behind no gate. The header of each hand-off SDC lists these arrivals.
 small wrapper, as a user would. It holds the 490 signal pins and their
 directions to the netlist and to the GDS labels, and the port timing (input
 setup and hold, clock to output) to the routed block with its SPEF. The
-largest difference was 1.01 ps at SS and 0.56 ps at FF (tolerance 2 ps). The
-hand-off SDCs time the block within 0.54 ps of the mode SDCs in func and
-4.24 ps in shift (tolerance 5 ps). ``make check-views-fault`` shows the check
+largest difference was 0.48 ps at SS and 0.46 ps at FF (tolerance 2 ps). The
+hand-off SDCs time the block within 0.28 ps of the mode SDCs in func and
+0.00 ps in shift (tolerances 1 ps and 5 ps). ``make check-views-fault`` shows the check
 failing on a copy with one setup arc shifted by 20 ps and one pin direction
 flipped.
 
 Time the model with propagated clocks. With ideal clocks the timer subtracts
-the model's clock-tree tables (192 to 253 ps at SS) from every check and arc.
+the model's clock-tree tables (178 to 287 ps at SS) from every check and arc.
 The model's setup and hold checks already hold the block's 5% OCV and the
 SRAM's 10% derate, and its delay arcs hold none: the top applies its own 5%
 cell derate to the macro and nothing to its checks. The models have no hold
@@ -113,16 +113,19 @@ Clocks
 core_clk runs at 943 ps. cfg_clk must come from the same root at half the rate,
 its rising edges on every other core_clk rising edge, and the block times the
 paths between the two domains as synchronous. Both trees are built inside the
-block. In R07 the mean arrival at the port registers is 237.2 ps at SS,
-181.9 ps at TT and 152.5 ps at FF on core_clk, and 214.8, 164.4 and 136.4 ps
+block. In R12 the mean arrival at the port registers is 226.0 ps at SS,
+173.9 ps at TT and 145.9 ps at FF on core_clk, and 206.9, 159.0 and 133.0 ps
 on cfg_clk. Insertion delay to every flop and SRAM clock pin is at most
-288.9 ps at SS, with 46.2 ps of skew (``make check-clock-tree``).
+270.9 ps at SS, with 45.5 ps of skew (``make check-clock-tree``). Each SRAM's
+clock passes a clock gate of its own, which opens only in cycles in which the
+SRAM is read or written. The SRAM clock pins arrive at 205.5 to 235.7 ps at
+SS.
 
 The port budgets of the specification (380 ps point input, 515 ps grid stream,
 425 ps result, 940 ps AXI4-Lite and interrupt) count from that mean arrival.
 A neighbour whose port registers are balanced to the same insertion delay at
-each corner meets them. The port registers inside the block lie within 18.6 ps
-of the mean on core_clk and 4.1 ps on cfg_clk (R07, func, SS).
+each corner meets them. The port registers inside the block lie within 16.8 ps
+of the mean on core_clk and 3.6 ps on cfg_clk (R12, func, SS).
 
 Resets
 ------
@@ -143,21 +146,25 @@ scan_en shifts eight chains: scan_in[0] to scan_in[6] through chains of 1,149
 or 1,150 flops on core_clk to scan_out[0] to scan_out[6], and scan_in[7] through
 101 flops on cfg_clk to scan_out[7]. Shift runs at 100 MHz on both clocks, as
 the shift SDC states. The chains are stitched by placement, so their order
-follows the layout and is written into the routed netlist. The kit's scan flop
+follows the layout and the clock tree and is written into the routed netlist. The kit's scan flop
 has only an inverted output, so chains 0, 3 and 7 invert from input to output
 (``make check-scan-shift``). The four reset synchronizer flops are on no chain.
 test_mode bypasses the reset synchronizers for capture, and scan_en opens
-every clock gate.
+every clock gate, the SRAMs' included, so the SRAM contents are undefined after
+a scan test.
 
 Power
 -----
 
 VDD and VSS are the block's M9 straps (1.6 um wide at a 21.6 um pitch), which
 the parent's grid lands on. With every strap fed and each SRAM drawing 3 mW,
-the block's own static drop is 0.79% on VDD and 0.75% on VSS (R07), so it uses
-about a quarter of the specification's 3% per rail. The parent must keep the
-drop of its own grid to the block's pins within 2.2%.
+the block's own static drop is 0.43% on VDD and 0.42% on VSS (R12), so it uses
+about a seventh of the specification's 3% per rail. The parent must keep the
+drop of its own grid to the block's pins within 2.5%.
 
-Cell power at TT with the testbench's own activity is 11.79 mW at full load,
-1.55 mW idle and 3.69 mW at partial load (``doc/power_table.rst``); the ten
-SRAMs add about 29.8 mW by their typical view, an estimate.
+Block power at TT with the testbench's own activity is 26.88 mW at full load,
+2.66 mW idle and 7.76 mW at partial load, of which the standard cells draw
+11.63, 1.37 and 3.53 mW (``doc/power_table.rst``, R12). The SRAM part rests on
+the macro's typical view and is an estimate. The SRAMs draw their clock energy
+only in cycles in which they are enabled, so their power follows the lookup
+load: 45 to 48% of cycles per bank at full load, none when idle.

@@ -366,9 +366,10 @@ cfg reset alone            unchanged, since no source of ce is in cfg_clk
 The ICG samples its enable while the clock is low and opens for the following
 high phase, so ce must settle before the rising edge at the gate rather than at
 the SRAM pin. The gate's clock arrives earlier than the SRAM pin by its own
-delay, about 45 ps at SS into the pin's 25 fF, and its enable setup is close
-to the SRAM's 50 ps, so the enable paths lose about that delay against 1.0's
-ce_in slack. An SRAM that is not enabled keeps its read outputs, so the
+delay into the pin's 25 fF, and its enable setup is close to the SRAM's 50 ps,
+so the enable paths lose about that delay against 1.0's ce_in slack. In run R12
+the enables keep 235 to 408 ps of setup slack at SS on the banks and 268 and
+177 ps on the two point SRAMs, and at least 114 ps of hold slack at FF. An SRAM that is not enabled keeps its read outputs, so the
 function and the lookup's cycle count do not change.
 
 The gate sits beside the SRAM clock pin, drives nothing else, and is placed on
@@ -377,14 +378,19 @@ clock pin hangs on the ungated tree net that brings the SRAM pin closest to its
 target, with the gate's delay taken from the timer. The bank SRAMs aim at the
 mean register arrival, as in 1.0. The point SRAMs take their write data from
 the point input and rotator registers, whose clocks come early, and the SRAM's
-50 ps hold time put 2,896 hold buffers on their pins in 1.0 (run record R09), so the point
-SRAMs aim 55 ps ahead of the latest register, inside the 80 ps skew limit. The
+50 ps hold time put 2,896 hold buffers on their pins in 1.0 (run record R09),
+so the point SRAMs aim 55 ps ahead of the latest register, inside the 80 ps
+skew limit. The
 SRAM clock pins keep the 350 ps insertion and 80 ps skew limits.
 
 Idle power is set by the gates. With the grid loaded and no scan, every gated
-group is closed, and what still toggles is the clock tree up to the gates and
-the few ungated flops (the point store parity bit, the reset synchronizers and
-the port control).
+group and every SRAM gate is closed, and what still toggles is the clock tree
+up to the gates and the few ungated flops (the point store parity bit, the
+reset synchronizers and the port control). In run R12 the ungated tree draws
+0.88 mW of the 1.37 mW idle cell power. Closing it would take a second gate
+level, which finding R7 excluded. The tree builder's root buffer after each
+register gate is a BUFx6f rather than the BUFx16f at the port, since a gate's
+subtree needs little drive and the buffer switches in every open cycle.
 
 Test
 ----
