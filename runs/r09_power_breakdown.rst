@@ -311,8 +311,10 @@ changed from ``vcd`` to ``unknown``, it failed:
 Not checked
 -----------
 
-* ``make check-power`` and the power table still leave the read-out cones out
-  (0.316 mW at full load). The breakdown's own report adds them back.
+* When this record was made, ``make check-power`` and the power table of 1.0
+  left the read-out cones out (0.316 mW at full load). The check has measured
+  with the read-outs detached since commit bfb7839, and its table gives 1.0 both
+  ways.
 * Hold paths are classified by the first pins past the buffer chain. Buffers
   that end on a logic gate input are counted as "other", and their path is not
   followed to its register.

@@ -65,6 +65,7 @@ def main():
               f"{violations} markers beyond the stock rules, {len(seen)} of {total} seen so far")
         failed |= drc["status"] != "pass"
     print(f"windows checked at least once: {len(seen)} of {total}")
+    print("checked (column, line from the lower left): " + " ".join(f"{c},{l}" for c, l in sorted(seen)))
     missing = sorted(set(collections.Counter({(c, l): 1 for c in range(columns) for l in range(lines)})) - set(seen))
     if missing:
         print("never checked (column, line from the lower left): " + " ".join(f"{c},{l}" for c, l in missing))

@@ -15,12 +15,16 @@ needed to judge the block; only SIGNOFF PASS counts. The run records are in `run
 Release 1.1 gives each SRAM a clock gate of its own, so an SRAM's clock pin toggles only in cycles
 in which it is read or written, and cuts the hold buffers on paths that switch in the functional
 mode. Block power at TT falls from 42.72 to 26.88 mW at full load and from 31.36 to 2.66 mW idle,
-with every target of 1.0 held. The release is named by its commit in the release record, since a
-tag may not travel with the repository.
+with every target of 1.0 held.
 
-**Release 1.0** is commit d568fd9. From a clean checkout that commit still builds the same layout
-(`6_final.def` byte-equal to R07's, md5 390ceee0), as its release record `runs/r08_release.rst`
-describes.
+**Release 1.1** is commit 0cc41b6 (named by its commit, since a tag may not travel with the
+repository). From a clean checkout with an empty build folder, `make signoff` and
+`signoff run signoff/bluegill_csm.toml --release` both gave SIGNOFF PASS, with every figure equal to
+R12's, and CI passed (`runs/r13_release.rst`).
+
+**Release 1.0**, the earlier release, is commit d568fd9 (`runs/r08_release.rst`). Checked out
+again beside release 1.1, it still builds the same layout (`6_final.def` byte-equal to R07's,
+md5 390ceee0).
 
 RTL freeze: commit ed2fe19; the SRAM clock gates of release 1.1 (commit bed9a11) are the only RTL
 change since. The netlist of 1.1 (41,962 standard cells and the ten SRAMs after synthesis, R12)
@@ -55,7 +59,7 @@ run R09 found necessary, so 1.0 is given as measured the same way.
 | Outline | about 1.4:1, 53% starting | 1.400:1, 52.6% | same | R12 (ca200ee), `make check-utilization` |
 | Static IR drop per rail, SRAMs at 3 mW | at most 3% | 0.43% VDD, 0.42% VSS | 0.79%, 0.75% | R12 (ca200ee) sign-off |
 | Layers | signals M1-M7, M8-M9 power | met | met | R12 (ca200ee) sign-off routing |
-| DRC | no class beyond a stock block's | none in the windows drawn (see the release record) | none in 379 of 713 | R12 and further seeds (ca200ee) |
+| DRC | no class beyond a stock block's | none in 337 of 713 windows (eight draws) | none in 379 of 713 | R12 and seeds 1-7 (ca200ee), `runs/r13_release.rst` |
 | LVS | clean | clean, SRAMs as black boxes | clean | R12 (ca200ee) sign-off |
 | Scan | full scan, 8 chains | 8 chains shift | same | R12 (ca200ee), `make check-scan-shift` |
 
@@ -64,6 +68,7 @@ are estimates. The block has one level, so there is no flat timing across a hier
 
 The layout picture above is of the same layout (placement only). Short excerpts of the sign-off
 reports are committed with the run records: `runs/r12_signoff_excerpt.txt` (R12),
+`runs/r13_release_excerpt.txt` (release run R13 of 1.1),
 `runs/r07_signoff_excerpt.txt` (R07) and `runs/r08_release_excerpt.txt` (release run R08 of 1.0).
 
 ## Closed
@@ -77,8 +82,9 @@ reports are committed with the run records: `runs/r12_signoff_excerpt.txt` (R12)
 
 ## Open items
 
-* DRC covers only the windows that the sign-off's draws reach; the release record lists them.
-  The windows never drawn are mostly over the SRAMs' interiors and at the die's edges.
+* DRC was checked on 337 of the die's 713 windows of 10 um, in the sign-off's draw and seven more
+  seeds (`runs/r13_drc_windows.txt` lists them). The 376 windows never drawn are mostly over the
+  SRAMs' interiors and at the die's edges.
 * The testbench is locked for release 1.1 and has no check that counts SRAM clock edges during a
   core reset, which the plan states (design review G1).
 * Two mutants of the control set survive in R12, as in R07 (`csm_search.sv:340`,
