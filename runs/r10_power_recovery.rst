@@ -68,7 +68,8 @@ check, with setup +38.3 ps and hold +15.6 ps. R12 on commit ca200ee, with
     ir          drop/VDD: 0.43186 % (at most 3), 3.02 mV at clkbuf_0_u_lookup_u_bank_2__u_extract__0001_ (230.472, 201.69)
     SIGNOFF PASS bluegill_csm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The longer excerpt is in ``r12_signoff_excerpt.txt``. The same two mutants of
+The longer excerpt is in ``r12_signoff_excerpt.txt``, and ``doc/layout.png``
+shows the placement of the R12 layout. The same two mutants of
 the control set survive as in R07 (``csm_search.sv:340`` and
 ``csm_rotator.sv:217``, argued in ``r07_closure.rst``). The sign-off set 13
 mutants aside by its rule, without proof, among them those that only change
