@@ -18,7 +18,7 @@ STAMPS := $(WORK_DIR)/stamps
 LOGS := $(WORK_DIR)/logs
 
 FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(FLOW_LIBRARY) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl pdn.tcl scan_swap.tcl)
-PLACE_INPUTS := $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(addprefix $(FLOW_SCRIPTS)/,place.tcl scan_stitch.tcl)
+PLACE_INPUTS := $(LAYOUT_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(addprefix $(FLOW_SCRIPTS)/,place.tcl scan_stitch.tcl spares.tcl)
 CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(FLOW_SCRIPTS)/cts.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(FLOW_SCRIPTS)/route.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/5_route.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(addprefix $(FLOW_SCRIPTS)/,final.tcl eco.tcl)

@@ -79,6 +79,22 @@ set chain_window 64
 set place_density 0.6
 set port_buffer BUFx4_ASAP7_75t_L
 
+# spare islands, each of these cells and a tie cell that holds their inputs low
+set spare_columns 10
+set spare_rows 6
+set spare_clearance 2.5
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_cells {
+    inv INVx2_ASAP7_75t_L
+    buf BUFx4f_ASAP7_75t_L
+    nand2 NAND2x1_ASAP7_75t_L
+    nor2 NOR2x1_ASAP7_75t_L
+    and2 AND2x2_ASAP7_75t_L
+    or2 OR2x2_ASAP7_75t_L
+    ao22 AO22x1_ASAP7_75t_L
+    flop SDFHx1_ASAP7_75t_L
+}
+
 # clock tree and repair, in ps
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -123,3 +139,7 @@ set drop_activity 0.1
 set supply_volts 0.63
 set drop_limit_pct 3.0
 set macro_power_w 0.003
+
+# metal-only change of release 1.2
+set eco_reset_register {^u_resets\.core_reset_q\M}
+set eco_spare_pattern {^spare_i\d+_and2$}

@@ -10,6 +10,7 @@ global_placement -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 global_placement -incremental -timing_driven -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement
 # every switching port meets a buffer, so that the port sees one known cell
 buffer_ports -inputs -outputs

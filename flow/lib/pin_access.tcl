@@ -190,10 +190,19 @@ proc pull_back_macro_pin_ends {layer_name clearance_um} {
             set net [$iterm getNet]
             set operations [wire_operations [$net getWire]]
             set moved 0
+            set kept 0
             set count [llength $operations]
             for {set index 0} {$index < $count} {incr index} {
                 lassign [lindex $operations $index] kind point_layer x y
-                if {$kind ne "point" || $point_layer ne $layer || $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+                if {$point_layer ne $layer || $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+                    continue
+                }
+                # an end pulled back before, on a wire that an ECO left alone
+                if {$kind eq "point_ext"} {
+                    incr kept
+                    continue
+                }
+                if {$kind ne "point"} {
                     continue
                 }
                 # the point must end a straight segment that comes from outside, with no via on it
@@ -213,8 +222,11 @@ proc pull_back_macro_pin_ends {layer_name clearance_um} {
                 lset operations $index [list point_ext $layer $end_x $y $end_extension]
                 incr moved
             }
-            if {$moved != 1} {
-                error "[$net getName]: $moved wire ends found in [$inst getName]/[[$iterm getMTerm] getName]"
+            if {$moved == 0 && $kept == 1} {
+                continue
+            }
+            if {$moved + $kept != 1} {
+                error "[$net getName]: $moved wire ends and $kept pulled-back ends found in [$inst getName]/[[$iterm getMTerm] getName]"
             }
             write_wire_operations [$net getWire] $operations
             incr pulled
