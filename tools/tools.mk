@@ -56,3 +56,13 @@ eqcheck-fault: $(BUILD)/1_synth.v
 	$(EQCHECK_RUN) --work $(BUILD)/eqcheck/fault --netlist $(BUILD)/eqcheck/fault.v; test $$? -eq 1
 
 .PHONY: eqcheck-fault
+
+# synthesis of the changed RTL of release 1.2, which the sign-off's equivalence check compares with its layout
+$(ECO_BUILD)/1_synth.v: $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	rm -rf $(ECO_BUILD)/1_synth_stages
+	$(SYNTH) tools/synth.tcl top=$(DESIGN) sdc=$(FUNC_SDC) netlist=$@.tmp stages=$(ECO_BUILD)/1_synth_stages \
+	    reports=$(ECO_BUILD)/reports $(addprefix lib=,$(SYNTH_LIBS)) $(ECO_RTL_FILES) \
+	    > $(ECO_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+	mv $@.tmp $@
+	cp $(FUNC_SDC) $(ECO_BUILD)/1_synth.sdc
