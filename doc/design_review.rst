@@ -8,7 +8,12 @@ and the specification (the interface specification and the plan in this
 folder) were then fixed. Findings R1 to R12 come from that review, and S1 to S6
 from a second reading of the fixed plan. Findings G1 to G6 come from the same
 kind of review of the SRAM clock gates of release 1.1, given the statement of
-work, the plan and the change, before the RTL was changed.
+work, the plan and the change, before the RTL was changed. Findings G7 to G12
+come from the review of release 1.2's change (the reset term in the SRAM clock
+gate's enable, added through spare cells), made the same way before the RTL
+and the layout were changed. The reviewer simulated the change on the RTL and
+timed the intended connection on the 1.1 layout, with wires estimated from
+placement.
 
 Bench runs are named by their plusarg, and all twelve pass on the RTL in the
 sign-off's bench check (run record R03). Model tests are functions of
@@ -184,12 +189,12 @@ sign-off's bench check (run record R03). Model tests are functions of
        presented in the cycle before (in ``+test=resets`` seed 1, 4 of 13 core
        resets have an access at that edge, two of them writes).
      - minor
-     - The plan states that the clock runs at most once, at the first edge of a
-       core reset, and completes that access. 1.0 behaves the same, and the
-       reset clears grid_loaded.
-     - Open: the testbench is locked for 1.1 and has no check that counts SRAM
-       clock edges in reset. ``+test=resets`` passes with outputs equal to
-       1.0's.
+     - Release 1.1 stated that the clock runs at most once, at the first edge
+       of a core reset. Release 1.2 fixes it: the gate's enable is
+       ce & ~core_reset, added to the 1.1 layout in metal alone.
+     - testbench check of SRAM clock edges in every core reset, seen to fail
+       on 1.1's RTL (run record R15); sign-off bench and gate-level runs of
+       release 1.2 (R15)
    * - G2
      - The first version tied the gate's test enable low and masked the enable
        with scan_en, while the interface specification still said that scan_en
@@ -233,3 +238,56 @@ sign-off's bench check (run record R03). Model tests are functions of
      - Fixed with G2: the gates are open in shift, as in 1.0.
      - sign-off constrained and slack checks in the shift mode (run record
        R12)
+   * - G7
+     - No port shows the change: a dropped write is always written again
+       before use, so 1.1's RTL, which is the mutant without the reset term,
+       passes every bench run with the same figures as 1.2.
+     - moderate
+     - The testbench counts the clock edges of each SRAM through the SRAM's
+       simulation model and fails on any edge while the core reset is high
+       and scan_en is low.
+     - ``+test=resets`` and every run that applies a core reset, failing on
+       1.1's RTL and passing on 1.2's (run record R15); sign-off mutants
+   * - G8
+     - The reset distribution mixes both polarities through inverting repair
+       buffers, and net names do not show which is which. The nearest reset
+       net to banks 4 to 7 is active high (bank 4: 17.5 um against 33 um for
+       the nearest active-low net), and with it the SRAM would never be
+       clocked.
+     - moderate
+     - The change script walks the distribution from the test bypass and
+       counts inversions, and takes only nets that are low in a core reset.
+     - sign-off equivalence of the changed layout with 1.2's RTL (R15)
+   * - G9
+     - The reset distribution ends west of x = 174 um, so banks 2, 3, 6 and 7
+       need reset wires of 57 to 88 um from their spare AND2.
+     - minor
+     - No repeater is needed: the wires were routed with the rest of the
+       change, and the enable paths keep their slack.
+     - the change's route and sign-off timing at SS and FF (R15)
+   * - G10
+     - In scan capture with test_mode high and core_rst_n low, 1.1 clocked
+       the SRAM with ce and wrote the word; with the change the gate stays
+       closed. The plan said that ce alone decides.
+     - minor
+     - The plan's table of SRAM clock conditions states that ce and the reset
+       pin decide in capture.
+     - plan, SRAM clock gates
+   * - G11
+     - Three statements of the change were wrong or untestable: no clock edge
+       in reset holds only with scan_en low (a shift clocks the SRAMs); no
+       access can be presented in the first cycle after the core reset,
+       since every ce source leaves reset low; and "ce and not core reset"
+       read as "ce rather than the reset".
+     - minor
+     - The interface specification and the plan say "with scan_en low", give
+       the enable as ce & ~core_reset, and state that the first access comes
+       one cycle after the reset ends and takes place.
+     - testbench check that a grid beat offered in the first cycle after each
+       core reset is written and read back (R15)
+   * - G12
+     - The plan quoted 1.1's enable slack. The AND2 and its wires take 30 to
+       56 ps off each enable path at SS.
+     - minor
+     - The plan gives the slack measured on the changed layout.
+     - setup and hold to the gates' enable pins through the spares (R15)

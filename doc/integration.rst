@@ -153,6 +153,35 @@ test_mode bypasses the reset synchronizers for capture, and scan_en opens
 every clock gate, the SRAMs' included, so the SRAM contents are undefined after
 a scan test.
 
+Spare cells
+-----------
+
+The layout carries 540 spare cells in 60 islands on a grid over the core (see
+the plan, Spare cells). An island's cells are named ``spare_iNN_KIND``, with
+NN from 00 to 59 and KIND one of inv, buf, nand2, nor2, and2, or2, ao22 and
+flop, and its TIELOx1 ``spare_iNN_tie`` drives the net ``spare_iNN_low``. A
+spare is unused while every input is on its island's tie net and its output
+is open. Spares and tie nets are marked dont_touch, so repair leaves them
+alone. ``make check-spares`` lists them by kind, the spares in use, and the
+largest distance from any register or SRAM clock gate to an island.
+
+A later change in metal alone follows the script of release 1.2
+(``flow/bluegill_csm/eco_sram_reset.tcl``). It reads the signed-off database,
+finds the nets to change by query, takes the nearest unused spare of the kind
+needed, moves its inputs from the tie net to the functional nets and connects
+its output. The wires of every net whose pins changed are removed and routed
+again by an incremental global route and a detailed route, with the fill
+cells in place, and the SRAM pin ends are pulled back as in the base flow.
+No cell is added, moved or resized. The sign-off configuration then holds the
+result against the base with a ``[frozen]`` section that keeps base_layers,
+placement, pins, pin order and outline. Release 1.2 used ten of the AND2x2
+spares, one beside each SRAM clock gate.
+
+A spare flop has its clock pin tied low. A change that uses one connects the
+clock pin to the leaf net of a nearby register of the same clock and gate,
+which adds one load to that leaf buffer, and checks insertion and skew again
+with ``make check-clock-tree``.
+
 Power
 -----
 

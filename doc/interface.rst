@@ -400,6 +400,17 @@ as beat 0. A sender that was interrupted recovers through point_first and
 grid_tlast: a grid cut by the reset ends in grid_error at its grid_tlast and
 the following load counts.
 
+No SRAM clock edge occurs while the core reset is high and scan_en is low,
+because each SRAM's clock gate takes ce & ~core_reset as its enable. An SRAM
+access presented in the cycle before the core enters reset is therefore not
+performed, so no grid bank or point store word is written once the reset has
+reached the core. Every source of an SRAM access leaves reset inactive, so no
+access is presented in the first cycle after the core reset ends. From the
+next cycle the enable is ce alone, and the first access takes place: a grid
+beat offered in the first cycle after the reset ends is written into its bank
+and is read by the next match. Release 1.1 performed the access presented in
+the cycle before the reset at the reset's first edge.
+
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

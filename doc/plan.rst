@@ -339,8 +339,13 @@ The SRAM's timing model charges the same energy to its clock pin on every edge,
 whether ce_in is high or not, so an SRAM on the free-running clock draws its
 full clock power while the block is idle. Each SRAM therefore sits behind a
 clock gate of its own inside ``csm_sram_256x256``. The gate is the same
-``csm_clock_gate`` as the register gates, with the SRAM's ce as its enable and
-scan_en on its test enable.
+``csm_clock_gate`` as the register gates, with scan_en on its test enable. Its
+enable is ce & ~core_reset, the SRAM's ce masked by the core reset, so no SRAM
+clock edge occurs while the core reset is high and scan_en is low. In release 1.1 the enable was ce alone, and the
+first edge of a core reset still completed the access presented in the cycle
+before it (finding G1), so an SRAM could be written while the logic driving it
+was in reset. Release 1.2 adds the reset term by a metal-only change (see
+Spare cells).
 
 =========================  =================================================
 Condition                  SRAM clock
@@ -351,15 +356,18 @@ ce low, scan_en low        stopped
 scan_en high (shift)       running, as on every gate, so the SRAM takes
                            whatever ce, we and address the chains hold and
                            its contents are lost, as in 1.0
-test_mode high, capture    ce alone decides, as in the functional mode
-core reset                 at most one edge, at the first clock edge of the
-                           reset, which completes the access presented in
-                           the cycle before; stopped from the second edge,
-                           because the reset then holds every source of ce
-                           low
-first cycle after a core   stopped: every ce source leaves reset low, and ce
-reset ends                 rises at the earliest one cycle after a request
-                           is registered
+test_mode high, capture    ce and the core reset pin decide: the bypass
+                           passes core_rst_n, so the gate stays closed
+                           while core_rst_n is low
+core reset high,           stopped from the first edge at which the core
+scan_en low                reset is high, since the gate's enable is
+                           ce & ~core_reset (release 1.2); the access
+                           presented in the cycle before the reset is
+                           dropped
+first cycles after a core  every ce source leaves reset low, so no access is
+reset ends                 presented in the first cycle; from the second
+                           cycle the enable is ce alone, and the first
+                           access takes place
 cfg reset alone            unchanged, since no source of ce is in cfg_clk
 =========================  =================================================
 
@@ -391,6 +399,58 @@ reset synchronizers and the port control). In run R12 the ungated tree draws
 level, which finding R7 excluded. The tree builder's root buffer after each
 register gate is a BUFx6f rather than the BUFx16f at the port, since a gate's
 subtree needs little drive and the buffer switches in every open cycle.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a fix found after the base layers are
+built goes in through the metal masks alone. They are placed on a fixed grid
+of islands that does not depend on any particular change, and every island
+holds the same set of cells.
+
+==================  ==========================================================
+Cell                Late fix that it serves
+==================  ==========================================================
+INVx2               an inverted polarity, or the inverted select of a
+                    multiplexer built from AO22x1
+BUFx4f              a net to be split or driven over a longer distance
+NAND2x1, NOR2x1     a missed term in an enable or a select, with an inversion
+AND2x2, OR2x2       a missed term in an enable or a select, as is
+AO22x1              a two-input multiplexer (with the INVx2 on the select),
+                    or two terms merged into one enable
+SDFHx1              a register bit (scan flop, kept off the chains)
+TIELOx1             holds the island's inputs low
+==================  ==========================================================
+
+Count. An island holds eight spare cells and one tie cell. With 60 islands the
+block has 540 spare cells, about 1% of the 54,800 standard cells of release 1.1
+(run R12).
+
+Spread. The islands sit on a grid of 10 columns and 6 rows over the core, at
+one island per 30.6 by 36.2 um. An island whose grid point falls on an SRAM or
+its halo moves to the nearest point outside it, which puts islands along the
+SRAM pin edges, where the SRAM clock gates are. The rule uses only the core
+and the macro outlines, so it holds for any later change. Every register and
+every SRAM clock gate must have an island within 45 um, measured as the
+Manhattan distance between cell centres, which is also the distance that the
+wire to a spare cell covers. ``make check-spares`` reports the spares by kind
+and the largest distances, and fails past 45 um.
+
+Connection. Every input of a spare cell, the flop's clock, data, scan input
+and scan enable included, is tied to its island's TIELOx1, and every output is
+left open. A spare's output is then fixed (high for INVx2, NAND2x1 and
+NOR2x1, low for the rest), so it neither toggles nor floats.
+
+Kept out of the flow. The spares are created after global placement, once the
+chains are stitched, and are marked dont_touch, as are the tie nets, so that
+repair never resizes, buffers or removes them. The spare flops are placed after
+scan stitching and do not join a chain. Their clock pins are tied low, so the
+tree builder never sees them and no branch is balanced for them. A later ECO
+that uses a spare flop connects its clock pin to the leaf net of the nearest
+register of the same clock and gate, and checks insertion and skew again.
+
+Leakage. The 540 spares add LEAKAGE_TBD of leakage at TT, against the block's
+full-load cell power of 11.63 mW (run R12).
 
 Test
 ----
