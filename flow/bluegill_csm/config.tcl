@@ -8,7 +8,7 @@ set sdc_file $::env(FUNC_SDC)
 
 set_thread_count $::env(LAYOUT_THREADS)
 
-foreach library {load netlist checks clock pin_access scan} {
+foreach library {load netlist checks clock pin_access scan eco} {
     source [file join [file dirname [info script]] .. lib $library.tcl]
 }
 
@@ -143,3 +143,4 @@ set macro_power_w 0.003
 # metal-only change of release 1.2
 set eco_reset_register {^u_resets\.core_reset_q\M}
 set eco_spare_pattern {^spare_i\d+_and2$}
+set eco_netlist_and2 AND2x2_ASAP7_75t_L

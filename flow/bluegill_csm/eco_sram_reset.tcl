@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 
-# a metal-only change on the base layout: each SRAM clock gate's enable becomes ce and not core reset, through
-# a spare AND2 of a nearby island; no cell is added, removed, moved or resized
+# a metal-only change on the base layout: each SRAM clock gate's enable becomes ce & ~core_reset, through a
+# spare AND2 of a nearby island; no cell is added, removed, moved or resized
 load_stage $::env(BASE_LAYOUT_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
@@ -10,55 +10,7 @@ set_wire_parasitics
 set_layout_rules
 set block [ord::get_db_block]
 
-# core reset nets after the test bypass, with their level while the core reset is high
-proc inverts {inst} {
-    regexp {^(INV|NAND|NOR|AOI|OAI|XNOR)} [[$inst getMaster] getName]
-}
-set register [lsearch -inline -regexp [lmap inst [$block getInsts] { $inst getName }] $eco_reset_register]
-if {$register eq ""} {
-    error "no core reset register matches $eco_reset_register"
-}
-# from its output, through repair buffers and inverters, the first other gate that it reaches is the test
-# bypass; registers on the way (the scan chain) are left aside
-set levels_before [dict create [[[$block findInst $register] findITerm QN] getNet] 0]
-set queue [dict keys $levels_before]
-set gates {}
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set level [dict get $levels_before $net]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [is_sequential $inst]} {
-            continue
-        }
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            set next [[$inst getFirstOutput] getNet]
-            dict set levels_before $next [expr {[inverts $inst] ? 1 - $level : $level}]
-            lappend queue $next
-        } else {
-            dict set gates $inst $level
-        }
-    }
-}
-if {[dict size $gates] != 1} {
-    error "$register reaches [dict size $gates] gates; the test bypass alone was expected"
-}
-lassign $gates bypass level
-# QN is low while the core reset is high; with test_mode low the bypass passes the level on, inverted or not
-set levels [dict create]
-set queue [list [[$bypass getFirstOutput] getNet] [expr {[inverts $bypass] ? 1 - $level : $level}]]
-while {[llength $queue]} {
-    set queue [lassign $queue net level]
-    dict set levels $net $level
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        lappend queue [[$inst getFirstOutput] getNet] [expr {[inverts $inst] ? 1 - $level : $level}]
-    }
-}
-puts "test bypass: [$bypass getName] ([[$bypass getMaster] getName])"
+set levels [core_reset_levels $eco_reset_register]
 set reset_nets [lmap net [dict keys $levels] { expr {[dict get $levels $net] == 0 ? $net : [continue]} }]
 puts "core reset distribution: [dict size $levels] nets, [llength $reset_nets] of them low in a core reset"
 
@@ -83,10 +35,8 @@ puts "unused spares matching $eco_spare_pattern: [llength $spares]"
 global_route -start_incremental
 set touched {}
 set records {}
-foreach {iterm net} [macro_clock_pins] {
-    set gate [[$net getFirstOutput] getInst]
-    set enable_pin [$gate findITerm ENA]
-    set ce [$enable_pin getNet]
+foreach gate [sram_clock_gates] {
+    set ce [[$gate findITerm ENA] getNet]
     set here [centre [$gate getBBox]]
 
     set best {}
@@ -114,22 +64,8 @@ foreach {iterm net} [macro_clock_pins] {
     }
     lassign $best reset reset_distance
 
-    # the gate's wrapper gives the new net its RTL name
-    regsub {\.u_gate\..*$} [$gate getName] {} wrapper
     set tie [[$spare findITerm A] getNet]
-    $spare setDoNotTouch 0
-    $tie setDoNotTouch 0
-    foreach pin {A B} {
-        [$spare findITerm $pin] disconnect
-    }
-    [$spare findITerm A] connect $ce
-    [$spare findITerm B] connect $reset
-    set enable [odb::dbNet_create $block $wrapper.clock_enable]
-    $enable_pin disconnect
-    $enable_pin connect $enable
-    [$spare findITerm Y] connect $enable
-    $spare setDoNotTouch 1
-    $tie setDoNotTouch 1
+    set enable [mask_gate_enable $gate $spare $reset]
     lappend touched $ce $reset $tie $enable
     lappend records [format "%-28s %-18s %6.1f um  ce %s  reset %s (%.1f um)" [$gate getName] [$spare getName] \
         [microns $spare_distance] [$ce getName] [$reset getName] [microns $reset_distance]]
