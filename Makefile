@@ -86,6 +86,17 @@ $(ECO_BUILD)/$(DESIGN).png: $(ECO_BUILD)/6_final.def flow/picture.tcl
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ECO_WORK_DIR)/logs/6_picture.log 2>&1 \
 	    || { tail -20 $(ECO_WORK_DIR)/logs/6_picture.log; exit 1; }
 
+# the reference netlist of release 1.2: the base's synthesized netlist with the same change, which the sign-off's
+# equivalence check holds the changed layout to, and make eqcheck-eco proves equal to the changed RTL
+$(eval $(call input_stamp,eco_netlist,$(BUILD)/1_synth.v $(FLOW_LIBRARY) $(FLOW_SCRIPTS)/eco_netlist.tcl,$(PLATFORM_DIR),$(BUILD)/1_synth.v))
+
+$(ECO_BUILD)/1_synth.v: $(STAMPS)/eco_netlist.sum
+	@mkdir -p $(ECO_WORK_DIR)/logs $(ECO_BUILD)
+	BASE_NETLIST=$(BUILD)/1_synth.v ECO_NETLIST=$@ LAYOUT_DIR=$(ECO_BUILD) WORK_DIR=$(ECO_WORK_DIR) \
+	    $(PNR) -no_splash -exit $(FLOW_SCRIPTS)/eco_netlist.tcl > $(ECO_WORK_DIR)/logs/eco_netlist.log 2>&1 \
+	    || { tail -20 $(ECO_WORK_DIR)/logs/eco_netlist.log; exit 1; }
+	cp $(FUNC_SDC) $(ECO_BUILD)/1_synth.sdc
+
 eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v
 eco-gds: $(ECO_BUILD)/6_final.gds
 eco-picture: $(ECO_BUILD)/$(DESIGN).png
