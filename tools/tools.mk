@@ -57,12 +57,12 @@ eqcheck-fault: $(BUILD)/1_synth.v
 
 .PHONY: eqcheck-fault
 
-# synthesis of the changed RTL of release 1.2, which the sign-off's equivalence check compares with its layout
-$(ECO_BUILD)/1_synth.v: $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
-	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	rm -rf $(ECO_BUILD)/1_synth_stages
-	$(SYNTH) tools/synth.tcl top=$(DESIGN) sdc=$(FUNC_SDC) netlist=$@.tmp stages=$(ECO_BUILD)/1_synth_stages \
-	    reports=$(ECO_BUILD)/reports $(addprefix lib=,$(SYNTH_LIBS)) $(ECO_RTL_FILES) \
-	    > $(ECO_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
-	mv $@.tmp $@
-	cp $(FUNC_SDC) $(ECO_BUILD)/1_synth.sdc
+# release 1.2: the base's netlist with the change, against the changed RTL
+EQCHECK_ECO_RUN = $(PYTHON) tools/eqcheck_run.py --synth $(SYNTH) --eqcheck $(EQCHECK) --top $(DESIGN) \
+    --rtl $(ECO_RTL_FILES) --lib $(SYNTH_LIBS) $(LAYOUT_EXTRA_LIBS) --clock $(CLOCKS) --hints $(SYNTH_STAGES) \
+    --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL)
+
+eqcheck-eco: $(ECO_BUILD)/1_synth.v $(ECO_DESIGN)
+	$(EQCHECK_ECO_RUN) --work $(ECO_BUILD)/eqcheck --netlist $<
+
+.PHONY: eqcheck-eco
