@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Which of the die's 10 um windows the sign-off's drc runs checked, and the markers that each run judged."""
+"""Which of the die's 10 um windows the sign-off's drc runs checked, and the markers that each run judged.
+
+With --def and --nets, also which windows hold the routed wires of those nets, and whether each was checked.
+"""
 
 import argparse
 import collections
@@ -34,11 +37,66 @@ def window_of(path, columns, lines, width, height):
     return column, line
 
 
+def net_windows(path, names, columns, lines):
+    """{net: set of windows} that the net's routed segments cross, read from a DEF's NETS section."""
+    wanted = set(names)
+    found = {}
+    units = None
+    net = None
+    inside = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[0] == "NETS":
+                inside = True
+            elif words[:2] == ["END", "NETS"]:
+                break
+            elif inside and words[0] == "-":
+                net = words[1] if words[1] in wanted else None
+                if net is not None:
+                    found[net] = set()
+                previous = None
+            elif inside and net is not None and words[0] in ("+", "NEW"):
+                previous = None
+            if inside and net is not None and "(" in words:
+                tokens = line.replace("(", " ( ").replace(")", " ) ").split()
+                for index, token in enumerate(tokens):
+                    if token != "(" or index + 2 >= len(tokens) or tokens[index + 2] == ")":
+                        continue
+                    x, y = tokens[index + 1], tokens[index + 2]
+                    if x == "*" and previous is None or y == "*" and previous is None:
+                        continue
+                    point = (previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y))
+                    start = previous or point
+                    steps = max(1, int(max(abs(point[0] - start[0]), abs(point[1] - start[1])) / (units * 1.0)))
+                    for step in range(steps + 1):
+                        u = start[0] + (point[0] - start[0]) * step / steps
+                        v = start[1] + (point[1] - start[1]) * step / steps
+                        found[net].add((min(columns - 1, int(u / units / WINDOW_UM)),
+                                        min(lines - 1, int(v / units / WINDOW_UM))))
+                    previous = point
+    if units is None:
+        raise SystemExit(f"{path}: no UNITS line")
+    missing = wanted - set(found)
+    if missing:
+        raise SystemExit(f"{path}: nets not found: {' '.join(sorted(missing))}")
+    empty = [name for name, windows in found.items() if not windows]
+    if empty:
+        raise SystemExit(f"{path}: nets without routed wires: {' '.join(sorted(empty))}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/ and report.json")
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--height", type=float, required=True, help="die height in um")
+    parser.add_argument("--def", dest="layout", help="a routed DEF whose nets --nets names")
+    parser.add_argument("--nets", nargs="*", default=[], help="nets whose windows are reported")
     args = parser.parse_args()
 
     columns, lines = (math.ceil(size / WINDOW_UM) for size in (args.width, args.height))
@@ -69,6 +127,18 @@ def main():
     missing = sorted(set(collections.Counter({(c, l): 1 for c in range(columns) for l in range(lines)})) - set(seen))
     if missing:
         print("never checked (column, line from the lower left): " + " ".join(f"{c},{l}" for c, l in missing))
+    if args.nets:
+        if not args.layout:
+            raise SystemExit("--nets needs --def")
+        touched = set()
+        for name, windows in sorted(net_windows(args.layout, args.nets, columns, lines).items()):
+            touched |= windows
+            checked = windows & set(seen)
+            print(f"net {name}: {len(windows)} windows, {len(checked)} checked")
+        checked = touched & set(seen)
+        print(f"windows holding the nets' wires: {len(touched)}, checked {len(checked)}, not checked {len(touched - checked)}")
+        print("holding the nets' wires, checked: " + " ".join(f"{c},{l}" for c, l in sorted(checked)))
+        print("holding the nets' wires, not checked: " + " ".join(f"{c},{l}" for c, l in sorted(touched - checked)))
     sys.exit(1 if failed else 0)
 
 
