@@ -11,7 +11,9 @@ FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?=
-SIGNOFF = signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+# extra options of the sign-off command, such as --record
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS)
 export FUNC_SDC SHIFT_SDC
 
 # slow corner libraries
@@ -105,7 +107,9 @@ all: eco-gds
 # sign-off
 # release 1.2 is the changed layout; the base has its own configuration
 # the hand-off views and the project's own checks run even where the sign-off fails, and any failure fails the target
-ECO_CHECKS := CHECKS_LAYOUT=$(ECO_BUILD) CHECKS_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECKS_RTL="$(ECO_RTL_FILES)" \
+# the spares that the change put to use, from its report
+ECO_SPARES_USED = $(shell awk '$$2 ~ /^spare_/ {print $$2}' $(ECO_WORK_DIR)/reports/eco_sram_reset.spares 2>/dev/null)
+ECO_CHECKS = CHECKS_LAYOUT=$(ECO_BUILD) CHECKS_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECKS_RTL="$(ECO_RTL_FILES)" \
     CHECKS_BUILD=build/checks_eco CHECKS_SPARES_USED="$(ECO_SPARES_USED)"
 
 signoff: $(ECO_DESIGN) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds \
@@ -120,7 +124,7 @@ signoff: $(ECO_DESIGN) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.def $(ECO_BUI
 
 signoff-base: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds
 	status=0; \
-	signoff run $(BASE_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
+	signoff run $(BASE_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECK_PLACED) --def $(BUILD)/6_final.def || status=1; \
 	$(CELL_REPORT) || status=1; \
 	make --no-print-directory views VIEWS_DIR=build/views_base || status=1; \
@@ -137,7 +141,7 @@ eqcheck: eqcheck-synth eqcheck-place
 
 # own checks
 CHECK_PLACED = $(PYTHON) scripts/check_placed.py --lef $(LAYOUT_LEFS) --netlist $(BUILD)/1_synth.v \
-    --settings flow/$(DESIGN)/config.tcl --require-scan
+    --settings flow/$(DESIGN)/config.tcl --require-scan --spare-pattern 'spare_*'
 
 checks: $(BUILD)/3_place.def $(BUILD)/1_synth.v
 	$(CHECK_PLACED) --def $(BUILD)/3_place.def

@@ -30,6 +30,12 @@ CHECKS_SPEF ?=
 CHECKS_SCAN_NETLIST ?= $(CHECKS_FINAL_NETLIST)
 # the reset synchronizers' four flops are kept out of scan, so that no chain ends on a synchronizer stage
 CHECKS_SCAN_OFF_CHAIN ?= u_resets.u_*_sync.*
+# spare cells, whose flops stay off the chains; the distance is from any register or SRAM clock gate, in um
+CHECKS_SPARE_PATTERN ?= spare_*
+CHECKS_SPARE_DEF ?= $(CHECKS_FINAL_DEF)
+CHECKS_SPARE_DISTANCE ?= 45
+# names or patterns of the spares that a metal-only change puts to use, which are reported rather than failed
+CHECKS_SPARES_USED ?=
 CHECKS_POWER_NETLIST ?= $(CHECKS_FINAL_NETLIST)
 CHECKS_POWER_DEF ?= $(CHECKS_FINAL_DEF)
 # CHECKS_POWER_TABLE=doc/power_table.rst with CHECKS_POWER_RUN=NAME rewrites that whole document
@@ -53,7 +59,7 @@ CHECKS_POWER_LIMITS = --ratio idle=$(CHECKS_POWER_IDLE_RATIO) partial=$(CHECKS_P
 CHECKS_VIEWS ?= build/views
 CHECKS_SIM_ENV = $(if $(SIM),SIM=$(SIM))
 
-CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift power views
+CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift spares power views
 CHECKS_RUN = $(CHECKS_PYTHON) -B checks
 
 .PHONY: checks-all checks-selftest check-views-fault check-power-breakdown $(addprefix check-,$(CHECKS_NAMES))
@@ -86,7 +92,11 @@ check-four-state:
 
 check-scan-shift:
 	$(CHECKS_RUN)/scan_shift.py --netlist $(CHECKS_SCAN_NETLIST) --lib $(CHECKS_LIBS) \
-	    --off-chain $(CHECKS_SCAN_OFF_CHAIN) --out $(CHECKS_BUILD)/scan_shift
+	    --off-chain $(CHECKS_SCAN_OFF_CHAIN) --spare-pattern '$(CHECKS_SPARE_PATTERN)' --out $(CHECKS_BUILD)/scan_shift
+
+check-spares:
+	$(CHECKS_RUN)/spares.py --def $(CHECKS_SPARE_DEF) --lef $(CHECKS_LEFS) --max-distance $(CHECKS_SPARE_DISTANCE) \
+	    $(if $(CHECKS_SPARES_USED),--used $(foreach name,$(CHECKS_SPARES_USED),'$(name)'))
 
 # the final netlist with its layout; the synthesized one, without parasitics, until the layout exists
 check-power:
@@ -130,3 +140,5 @@ checks-selftest:
 	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/tests/selftest.py --inputs $(CHECKS_BUILD)/selftest/inputs \
 	    --out $(CHECKS_BUILD)/selftest/runs --libs $(CHECKS_LIBS) --lefs $(CHECKS_LEFS) --rtl $(CHECKS_RTL) \
 	    --platform $(CHECKS_PLATFORM) --simulate tools/simulate --cache $(CHECKS_CACHE)
+	$(CHECKS_RUN)/tests/spares_cases.py --inputs $(CHECKS_BUILD)/selftest/spares_inputs \
+	    --out $(CHECKS_BUILD)/selftest/spares_runs --libs $(CHECKS_LIBS) --lefs $(CHECKS_LEFS) --cache $(CHECKS_CACHE)

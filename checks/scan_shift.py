@@ -21,6 +21,10 @@ def evaluate(expression, values):
     return int(eval(text, {"__builtins__": {}}))
 
 
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
 def shift_behaviour(cell):
     """{output pin: whether it inverts SI} of a scan flop in shift; None for any other cell."""
     pins = cell["pins"]
@@ -203,13 +207,18 @@ def check(args):
         for problem in problems:
             print(f"miss: {problem}")
         return readers.verdict("scan_shift", False, "chains could not be traced, so nothing was simulated")
-    allowed = [name for name in unchained if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.off_chain)]
-    print(f"flops on no chain {len(unchained)}, of which {len(allowed)} match the names allowed off the chains "
-          f"({' '.join(args.off_chain) or 'none'})")
-    for name in unchained[:10]:
+    spares = [name for name in unchained if matches(name, args.spare_pattern)]
+    allowed = [name for name in unchained if name not in spares and matches(name, args.off_chain)]
+    others = [name for name in unchained if name not in spares and name not in allowed]
+    chained_spares = [name for result in results for name in result["members"] if matches(name, args.spare_pattern)]
+    print(f"flops on no chain {len(unchained)}: {len(spares)} spare flops ({' '.join(args.spare_pattern) or 'none'}), "
+          f"{len(allowed)} allowed off the chains ({' '.join(args.off_chain) or 'none'}), {len(others)} others")
+    for name in others[:10]:
         print(f"  not on a chain: {name}")
-    if len(unchained) > len(allowed):
-        problems.append(f"{len(unchained) - len(allowed)} flops are on no chain")
+    if others:
+        problems.append(f"{len(others)} flops are on no chain")
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops sit on a chain, such as {chained_spares[0]}")
 
     lengths = [len(result["members"]) for result in results]
     total = 3 * max(lengths) + 2
@@ -285,6 +294,8 @@ def main():
     parser.add_argument("--macro-model", nargs="*", default=["sim/fakeram7_256x256.sv"])
     parser.add_argument("--macro-models-for", nargs="*", default=["fakeram7_256x256"])
     parser.add_argument("--off-chain", nargs="*", default=[], help="name patterns of flops allowed off the chains")
+    parser.add_argument("--spare-pattern", nargs="*", default=[],
+                        help="name patterns of spare flops, which must stay off the chains and are counted apart")
     parser.add_argument("--iverilog", default="iverilog")
     parser.add_argument("--vvp", default="vvp")
     parser.add_argument("--timeout", type=int, default=1500)

@@ -2,6 +2,7 @@
 """Checks a placed or routed layout against the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -502,9 +503,15 @@ def check_scan(report, layout, lef, args):
                      f"{length} flops, clocks {sorted(str(clock) for clock in clocks)} (wants {want}), ends at {end}"
                      + (f"; {trouble}" if trouble else ""))
     report.check("scan_chains", chains_found == args.chains, f"{chains_found} of {args.chains} chains stitched and clean")
-    left = scan_flops - on_chain
-    report.check("scan_coverage", not left, f"{len(scan_flops) - len(left)} of {len(scan_flops)} scan flops on a chain"
+    spares = {name for name in scan_flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare_pattern)}
+    chained = scan_flops - spares
+    left = chained - on_chain
+    report.check("scan_coverage", not left, f"{len(chained) - len(left)} of {len(chained)} scan flops on a chain"
                  + (f"; off: {sorted(left)[:3]}" if left else ""))
+    if args.spare_pattern:
+        report.check("scan_spares", not spares & on_chain,
+                     f"{len(spares - on_chain)} spare flops ({' '.join(args.spare_pattern)}) off the chains, "
+                     f"{len(spares & on_chain)} on one" + (f", such as {sorted(spares & on_chain)[0]}" if spares & on_chain else ""))
 
     def from_reset_port(instance):
         net = pin_net.get((instance, "D"))
@@ -588,6 +595,8 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--resets", nargs="+", default=["core_rst_n", "cfg_rst_n"])
     parser.add_argument("--require-scan", action="store_true")
+    parser.add_argument("--spare-pattern", nargs="+", default=[],
+                        help="name patterns of spare scan flops, which stay off the chains and are counted apart")
     parser.add_argument("--settings", help="the flow's settings, held to the same targets")
     args = parser.parse_args()
 

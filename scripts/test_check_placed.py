@@ -5,6 +5,8 @@ Usage: test_check_placed.py --def PLACED.def -- CHECKER COMMAND WORDS (without -
 """
 
 import argparse
+import fnmatch
+import functools
 import os
 import re
 import subprocess
@@ -73,6 +75,42 @@ def chains_crossed(text):
     return swapped
 
 
+def spare_patterns(command):
+    if "--spare-pattern" not in command:
+        return []
+    patterns = []
+    for word in command[command.index("--spare-pattern") + 1:]:
+        if word.startswith("--"):
+            break
+        patterns.append(word)
+    return patterns
+
+
+def scan_flop(text, patterns, spare):
+    for match in re.finditer(r"^\s*- (\S+) SDF\w+", text, re.M):
+        name = match.group(1).replace("\\", "")
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns) == spare:
+            return match.group(1)
+    raise LookupError(f"no {'spare' if spare else 'chained'} scan flop for the patterns {patterns}")
+
+
+def renamed(text, old, new):
+    return re.sub(r"(?<=[\s(])" + re.escape(old) + r"(?=\s)", new, text)
+
+
+def spare_flop_renamed(text, patterns):
+    if not patterns:
+        raise LookupError("the command gives no --spare-pattern")
+    return renamed(text, scan_flop(text, patterns, True), "unchained_flop")
+
+
+def chained_flop_renamed(text, patterns):
+    if not patterns:
+        raise LookupError("the command gives no --spare-pattern")
+    new = patterns[0].replace("*", "chained").replace("?", "x")
+    return renamed(text, scan_flop(text, patterns, False), new)
+
+
 FAULTS = [
     ("pin on the wrong edge", pin_to_north, "pin_sides"),
     ("north macro in R0", macro_turned, "macro_orientation"),
@@ -80,6 +118,12 @@ FAULTS = [
     ("cell inside a macro halo", cell_in_halo, "macro_halo"),
     ("die widened to 2.1:1", wider_die, "aspect"),
     ("core and cfg chains crossed", chains_crossed, "scan_chain 0"),
+]
+
+# faults that depend on the spare flops' name patterns in the command
+SPARE_FAULTS = [
+    ("spare flop renamed out of the spare names", spare_flop_renamed, "scan_coverage"),
+    ("chained flop renamed into the spare names", chained_flop_renamed, "scan_spares"),
 ]
 
 
@@ -99,6 +143,8 @@ def main():
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = [word for word in args.command if word != "--"]
+    patterns = spare_patterns(command)
+    faults = FAULTS + [(title, functools.partial(plant, patterns=patterns), item) for title, plant, item in SPARE_FAULTS]
 
     with open(args.layout) as handle:
         clean = handle.read()
@@ -106,7 +152,7 @@ def main():
 
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for title, plant, item in FAULTS:
+        for title, plant, item in faults:
             if any(name.startswith(item) for name in before):
                 print(f"FAIL {title}: {item} already fails on the clean layout, so this fault shows nothing")
                 failed += 1
