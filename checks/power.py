@@ -622,9 +622,16 @@ class Design:
         self.forward_memo = {}
         self.unit_memo = {}
         self.find_clock_tree()
+        if self.tied_clock_pins:
+            print(f"clock pins tied constant, left out of the tree: {len(self.tied_clock_pins)} "
+                  f"(such as {self.tied_clock_pins[0]})")
 
     def cell(self, instance):
         return self.liberty.get(self.cells[instance])
+
+    def is_tie(self, instance):
+        cell = self.cell(instance)
+        return cell is not None and not any(info["direction"] == "input" for info in cell["pins"].values())
 
     def is_buffer(self, instance):
         cell = self.cell(instance)
@@ -684,6 +691,7 @@ class Design:
     def find_clock_tree(self):
         """Clock nets from every clock pin back through buffers and inverters to a clock gate or a port."""
         self.sinks = {}
+        self.tied_clock_pins = []
         pending = []
         for name, cell_name, connections in self.netlist.instances:
             cell = self.liberty.get(cell_name)
@@ -695,6 +703,11 @@ class Design:
                 kind = "gate" if cell["icg"] else "flop" if cell["ff"] else "sram" if cell_name == self.macro \
                     else "other"
                 net = self.netlist.find(connections[pin][0])
+                # a spare flop's clock pin is tied low and carries no clock
+                drivers = self.netlist.drivers.get(net, [])
+                if len(drivers) == 1 and drivers[0][0] != "port" and self.is_tie(drivers[0][0]):
+                    self.tied_clock_pins.append(f"{name}/{pin}")
+                    continue
                 self.sinks.setdefault(net, []).append((name, pin, kind))
                 pending.append(net)
         self.clock_driver = {}
