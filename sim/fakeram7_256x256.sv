@@ -1,3 +1,22 @@
+// clock edges seen by each macro, for testbenches that check the SRAM clock gates at the block's ports
+package fakeram7_clock_edges;
+
+  int     instances = 0;
+  string  names [0:31];
+  longint edges [0:31] = '{default: 0};
+
+  function automatic int enroll(string name);
+    int slot;
+    slot = instances;
+    if (slot < 32) begin
+      names[slot] = name;
+      instances = slot + 1;
+    end
+    return slot;
+  endfunction
+
+endpackage
+
 module fakeram7_256x256 (
   output reg  [255:0] rd_out,
   input       [7:0]   addr_in,
@@ -18,5 +37,14 @@ module fakeram7_256x256 (
         rd_out <= mem[addr_in];
     end
   end
+
+  int edge_slot = 32;
+
+  initial
+    edge_slot = fakeram7_clock_edges::enroll($sformatf("%m"));
+
+  always @(posedge clk)
+    if (edge_slot < 32)
+      fakeram7_clock_edges::edges[edge_slot] = fakeram7_clock_edges::edges[edge_slot] + 1;
 
 endmodule
