@@ -3,7 +3,7 @@ package fakeram7_clock_edges;
 
   int     instances = 0;
   string  names [0:31];
-  longint edges [0:31] = '{default: 0};
+  longint edges [0:31];
 
   function automatic int enroll(string name);
     int slot;
@@ -15,9 +15,15 @@ package fakeram7_clock_edges;
     return slot;
   endfunction
 
+  function automatic void count(int slot);
+    edges[slot] = edges[slot] + 1;
+  endfunction
+
 endpackage
 
-module fakeram7_256x256 (
+module fakeram7_256x256
+  import fakeram7_clock_edges::*;
+(
   output reg  [255:0] rd_out,
   input       [7:0]   addr_in,
   input               we_in,
@@ -41,10 +47,10 @@ module fakeram7_256x256 (
   int edge_slot = 32;
 
   initial
-    edge_slot = fakeram7_clock_edges::enroll($sformatf("%m"));
+    edge_slot = enroll($sformatf("%m"));
 
   always @(posedge clk)
     if (edge_slot < 32)
-      fakeram7_clock_edges::edges[edge_slot] = fakeram7_clock_edges::edges[edge_slot] + 1;
+      count(edge_slot);
 
 endmodule
