@@ -31,33 +31,30 @@ WORKLOADS = {
 WINDOW_NAMES = {"workload": "full load", "idle": "idle", "partial": "partial load"}
 ADJECTIVES = {"workload": "full-load", "idle": "idle", "partial": "partial-load"}
 
-# Release 1.0 as its own check published it (read-outs attached, SRAMs as the macros alone), and as run R09
-# measured the same layout with the read-outs detached. Figures in mW, cells as the sum of the three groups.
-RELEASE_10 = {
-    "name": "release 1.0, run R07, commit 8dcc71b",
+# Release 1.1 as run R12 measured it at commit ca200ee, by this script with the read-outs detached. Figures in mW,
+# cells as the sum of the three groups.
+RELEASE_11 = {
+    "name": "release 1.1, run R12, commit ca200ee",
+    "layout": "6_final.def, md5 55981cda5b3fd4aafd47917b668d1162",
     "seed": 1,
     "windows": {"workload": (11035, 76557), "idle": (11115, 22431), "partial": (5018, 76131)},
     "gated": (8125, 8153),
-    "published": {
-        "workload": {"Clock": 2.610, "Sequential": 3.716, "Combinational": 5.345, "Leakage": 0.126,
-                     "cells": 11.794, "srams": 29.875},
-        "idle": {"Clock": 1.166, "Sequential": 0.060, "Combinational": 0.168, "Leakage": 0.154,
-                 "cells": 1.547, "srams": 29.815},
-        "partial": {"Clock": 1.465, "Sequential": 0.835, "Combinational": 1.257, "Leakage": 0.138,
-                    "cells": 3.693, "srams": 29.828},
-    },
-    "detached": {
-        "workload": {"Clock": 2.610, "Sequential": 3.757, "Combinational": 5.619, "Leakage": 0.127,
-                     "cells": 12.113, "sram_clock": 28.526, "sram_access": 0.060, "sram_leakage": 1.289,
-                     "readout": 0.736, "srams": 30.611},
-        "idle": {"Clock": 1.166, "Sequential": 0.060, "Combinational": 0.168, "Leakage": 0.155,
-                 "cells": 1.548, "sram_clock": 28.526, "sram_access": 0.000, "sram_leakage": 1.289,
-                 "readout": 0.000, "srams": 29.815},
-        "partial": {"Clock": 1.465, "Sequential": 0.843, "Combinational": 1.311, "Leakage": 0.139,
-                    "cells": 3.758, "sram_clock": 28.526, "sram_access": 0.013, "sram_leakage": 1.289,
-                    "readout": 0.215, "srams": 30.043},
+    "figures": {
+        "workload": {"Clock": 2.459, "Sequential": 3.774, "Combinational": 5.263, "Leakage": 0.135,
+                     "cells": 11.630, "sram_clock": 13.157, "sram_access": 0.060, "sram_leakage": 1.289,
+                     "readout": 0.743, "srams": 15.249},
+        "idle": {"Clock": 0.969, "Sequential": 0.060, "Combinational": 0.177, "Leakage": 0.167,
+                 "cells": 1.373, "sram_clock": 0.000, "sram_access": 0.000, "sram_leakage": 1.289,
+                 "readout": 0.000, "srams": 1.289},
+        "partial": {"Clock": 1.277, "Sequential": 0.847, "Combinational": 1.254, "Leakage": 0.147,
+                    "cells": 3.525, "sram_clock": 2.714, "sram_access": 0.013, "sram_leakage": 1.289,
+                    "readout": 0.216, "srams": 4.232},
     },
 }
+
+# Cell-power bars that were set from release 1.0: its published figure (run R07, commit 8dcc71b, read-outs
+# attached) and what run R09 measured on the same layout with the read-outs detached, in mW.
+RELEASE_10_CELLS = {"workload": (11.794, 12.113)}
 
 HARNESS = """`timescale 1ns/1ps
 module power_trace;
@@ -403,10 +400,8 @@ def write_table(args, tests, rows, libraries, gating):
     volts, degrees = corner_of(libraries)
     layout = args.def_path or args.netlist
     run = args.run_name or layout
-    name = RELEASE_10["name"]
-    published = RELEASE_10["published"]
-    detached = RELEASE_10["detached"]
-    sources = [(f"{name}, published", published), (f"{name}, read-outs detached (R09)", detached)]
+    name = RELEASE_11["name"]
+    reference = RELEASE_11["figures"]
 
     def mw(value):
         return "" if value is None else f"{value:.3f}"
@@ -428,7 +423,7 @@ def write_table(args, tests, rows, libraries, gating):
     def by_window(columns, keys, ratio=False):
         body = []
         for test in tests:
-            for first, (source, figures) in enumerate([(label(test), rows)] + sources):
+            for first, (source, figures) in enumerate([(label(test), rows), (name, reference)]):
                 values = figures.get(test, {})
                 line = [WINDOW_NAMES.get(test, test) if not first else "", source]
                 line += [mw(block_of(values)) if key == "block" else mw(values.get(key)) for key in keys]
@@ -450,9 +445,8 @@ def write_table(args, tests, rows, libraries, gating):
               "pins and the accesses by the clock pin's energy per edge, plus the switching of the read-out nets "
               "(0.5 C V^2 times the trace's toggle rate, with C from the parasitics). Block power is the sum of "
               "the two.", "",
-              f"Each figure stands beside those of {name}: as its own check published them, and as run R09 "
-              f"measured the same layout with the read-outs detached. The published table left the read-out nets "
-              f"out and gave the SRAMs as the macros alone. Release 1.0 used bench seed {RELEASE_10['seed']}.", ""]
+              f"Each figure stands beside that of {name} ({RELEASE_11['layout']}), which was measured in the "
+              f"same way, with the read-outs detached and bench seed {RELEASE_11['seed']}.", ""]
 
     workloads = []
     for test in tests:
@@ -461,54 +455,49 @@ def write_table(args, tests, rows, libraries, gating):
         text = WORKLOADS.get(test, "")
         if busy is not None:
             text += f", busy {busy}% of the window"
-        reference = RELEASE_10["windows"].get(test)
+        before = RELEASE_11["windows"].get(test)
         workloads.append([f"``+test={test}``", args.seed, f"{window['start']:,} to {window['end']:,}",
                           f"{window['end'] - window['start']:,}",
-                          f"{reference[0]:,} to {reference[1]:,}" if reference else "", text])
-    lines += rst_table(["Bench run", "Seed", "Window (ns)", "Length (ns)", "Release 1.0 window (ns)", "Workload"],
+                          f"{before[0]:,} to {before[1]:,}" if before else "", text])
+    lines += rst_table(["Bench run", "Seed", "Window (ns)", "Length (ns)", "Release 1.1 window (ns)", "Workload"],
                        workloads) + [""]
 
     # limits
     lines += heading("Limits", "-")
     body = []
 
-    def references(test, key):
-        values = []
-        for _, figures in sources:
-            if key == "ratio":
-                values.append(ratio_of(figures, test))
-            elif key == "block":
-                values.append(mw(block_of(figures.get(test, {}))))
-            else:
-                values.append(mw(figures.get(test, {}).get(key)))
-        text = " / ".join(values) if any(values) else ""
-        return f"{text} mW" if text and key != "ratio" else text
+    def earlier(test, key):
+        if key == "ratio":
+            return ratio_of(reference, test)
+        figures = reference.get(test, {})
+        value = mw(block_of(figures) if key == "block" else figures.get(key))
+        return f"{value} mW" if value else ""
 
     for test, limit in args.ratio.items():
         body.append([f"{ADJECTIVES.get(test, test).capitalize()} cell power against full load",
-                     f"at most {limit:g}%", f"{rows[test]['ratio']:.1f}%", references(test, "ratio"),
+                     f"at most {limit:g}%", f"{rows[test]['ratio']:.1f}%", earlier(test, "ratio"),
                      "met" if rows[test]["ratio"] <= limit else "missed"])
     for key, limits in (("block", args.block_limit), ("cells", args.cell_limit)):
         for test, limit in limits.items():
             what = "block power" if key == "block" else "cell power"
             body.append([f"{ADJECTIVES.get(test, test).capitalize()} {what}", f"at most {limit:g} mW",
-                         f"{rows[test][key]:.3f} mW", references(test, key),
+                         f"{rows[test][key]:.3f} mW", earlier(test, key),
                          "met" if rows[test][key] <= limit else "missed"])
-    lines += rst_table(["Limit", "Bar", run, "Release 1.0, published / detached", "Result"], body)
+    lines += rst_table(["Limit", "Bar", run, "Release 1.1", "Result"], body)
     for test, limit in args.cell_limit.items():
-        old = published.get(test, {}).get("cells")
-        new = detached.get(test, {}).get("cells")
-        if old is None or new is None:
+        if test not in RELEASE_10_CELLS:
             continue
+        old, new = RELEASE_10_CELLS[test]
         origin = "release 1.0's published figure" if round(limit, 2) == round(old, 2) else \
             f"set against release 1.0's published {old:.3f} mW"
-        lines += ["", f"The {ADJECTIVES.get(test, test)} cell-power bar of {limit:g} mW is {origin}. Release 1.0 "
-                      f"measured {new:.2f} mW by the method of this table, so the bar is the "
+        lines += ["", f"The {ADJECTIVES.get(test, test)} cell-power bar of {limit:g} mW is {origin} (run R07, "
+                      f"commit 8dcc71b), which left the SRAM read-outs attached. Run R09 measured {new:.2f} mW on "
+                      f"that layout by the method of this table, so the bar is the "
                       f"{'stricter' if limit < new else 'looser'} one."]
     if gating:
-        old_gated, old_flops = RELEASE_10["gated"]
+        old_gated, old_flops = RELEASE_11["gated"]
         lines += ["", f"Flops behind clock gates: {gating[0]:,} of {gating[1]:,} ({gating[2]:.1f}%, "
-                      f"at least {args.gating_target:g}%). Release 1.0 had {old_gated:,} of {old_flops:,} "
+                      f"at least {args.gating_target:g}%). Release 1.1 had {old_gated:,} of {old_flops:,} "
                       f"({100.0 * old_gated / old_flops:.1f}%)."]
     lines += [""]
 
