@@ -375,10 +375,13 @@ The ICG samples its enable while the clock is low and opens for the following
 high phase, so ce must settle before the rising edge at the gate rather than at
 the SRAM pin. The gate's clock arrives earlier than the SRAM pin by its own
 delay into the pin's 25 fF, and its enable setup is close to the SRAM's 50 ps,
-so the enable paths lose about that delay against 1.0's ce_in slack. In run R12
-the enables keep 235 to 408 ps of setup slack at SS on the banks and 268 and
-177 ps on the two point SRAMs, and at least 114 ps of hold slack at FF. An SRAM that is not enabled keeps its read outputs, so the
-function and the lookup's cycle count do not change.
+so the enable paths lose about that delay against 1.0's ce_in slack. Release
+1.2 adds a spare AND2 and its wires to each enable path, which take 30 to
+56 ps of that slack. In the change's own timing on the extracted layout (run
+R15) the enables keep 129 ps (u_point_y) to 399 ps of setup slack at SS, and at
+least 139 ps of hold slack at FF, through either input of the AND2. An SRAM
+that is not enabled keeps its read outputs, so the function and the lookup's
+cycle count do not change.
 
 The gate sits beside the SRAM clock pin, drives nothing else, and is placed on
 SLVT. In the tree it takes the place of the SRAM clock buffer of 1.0, and its
@@ -424,17 +427,22 @@ TIELOx1             holds the island's inputs low
 
 Count. An island holds eight spare cells and one tie cell. With 60 islands the
 block has 540 spare cells, about 1% of the 54,800 standard cells of release 1.1
-(run R12).
+(run R12). Release 1.2 uses ten of the AND2x2 spares.
 
 Spread. The islands sit on a grid of 10 columns and 6 rows over the core, at
 one island per 30.6 by 36.2 um. An island whose grid point falls on an SRAM or
 its halo moves to the nearest point outside it, which puts islands along the
 SRAM pin edges, where the SRAM clock gates are. The rule uses only the core
-and the macro outlines, so it holds for any later change. Every register and
+and the macro outlines, so it holds for any later change. Grid points on
+the two sides of one SRAM can move to the same channel, so four pairs of
+islands lie within 1 um of each other and eight more pairs about 8 um apart,
+and the 60 islands stand on about 52 distinct sites. Every register and
 every SRAM clock gate must have an island within 45 um, measured as the
-Manhattan distance between cell centres, which is also the distance that the
-wire to a spare cell covers. ``make check-spares`` reports the spares by kind
-and the largest distances, and fails past 45 um.
+Manhattan distance from the cell's centre to the farthest spare of the
+nearest island, which is also about the length of the wire to a spare.
+``make check-spares`` reports the spares by kind and the largest distances,
+and fails past 45 um. On the base layout the farthest register is 34.6 um
+from an island and the farthest SRAM clock gate 19.1 um (run R14).
 
 Connection. Every input of a spare cell, the flop's clock, data, scan input
 and scan enable included, is tied to its island's TIELOx1, and every output is
@@ -449,8 +457,9 @@ tree builder never sees them and no branch is balanced for them. A later ECO
 that uses a spare flop connects its clock pin to the leaf net of the nearest
 register of the same clock and gate, and checks insertion and skew again.
 
-Leakage. The 540 spares add LEAKAGE_TBD of leakage at TT, against the block's
-full-load cell power of 11.63 mW (run R12).
+Leakage. The 540 spares leak 0.67 uW at TT (``scripts/spare_leakage.tcl`` on
+the layout of run R15), against the block's full-load cell power of 11.63 mW.
+The flops and buffers are about half of it.
 
 Test
 ----
