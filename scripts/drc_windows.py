@@ -44,6 +44,7 @@ def net_windows(path, names, columns, lines):
     units = None
     net = None
     inside = False
+    routing = False
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -60,25 +61,34 @@ def net_windows(path, names, columns, lines):
                 if net is not None:
                     found[net] = set()
                 previous = None
-            elif inside and net is not None and words[0] in ("+", "NEW"):
-                previous = None
-            if inside and net is not None and "(" in words:
-                tokens = line.replace("(", " ( ").replace(")", " ) ").split()
-                for index, token in enumerate(tokens):
-                    if token != "(" or index + 2 >= len(tokens) or tokens[index + 2] == ")":
-                        continue
-                    x, y = tokens[index + 1], tokens[index + 2]
-                    if x == "*" and previous is None or y == "*" and previous is None:
-                        continue
-                    point = (previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y))
-                    start = previous or point
-                    steps = max(1, int(max(abs(point[0] - start[0]), abs(point[1] - start[1])) / (units * 1.0)))
-                    for step in range(steps + 1):
-                        u = start[0] + (point[0] - start[0]) * step / steps
-                        v = start[1] + (point[1] - start[1]) * step / steps
-                        found[net].add((min(columns - 1, int(u / units / WINDOW_UM)),
-                                        min(lines - 1, int(v / units / WINDOW_UM))))
-                    previous = point
+                routing = False
+            if not inside or net is None:
+                continue
+            tokens = line.replace("(", " ( ").replace(")", " ) ").split()
+            for index, token in enumerate(tokens):
+                # a wire path starts at ROUTED or NEW and its layer, and goes on through its points
+                if token in ("ROUTED", "NEW", "FIXED", "COVER"):
+                    previous = None
+                    routing = True
+                elif token in ("+", ";"):
+                    routing = False
+                # a RECT's parentheses hold offsets from the point before it, not a point
+                if not routing or token != "(" or index + 2 >= len(tokens) or tokens[index - 1] == "RECT":
+                    continue
+                x, y = tokens[index + 1], tokens[index + 2]
+                if not all(value == "*" or value.lstrip("-").isdigit() for value in (x, y)):
+                    continue
+                if previous is None and "*" in (x, y):
+                    continue
+                point = (previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y))
+                start_point = previous or point
+                steps = max(1, int(max(abs(point[0] - start_point[0]), abs(point[1] - start_point[1])) / units))
+                for step in range(steps + 1):
+                    u = start_point[0] + (point[0] - start_point[0]) * step / steps
+                    v = start_point[1] + (point[1] - start_point[1]) * step / steps
+                    found[net].add((min(columns - 1, int(u / units / WINDOW_UM)),
+                                    min(lines - 1, int(v / units / WINDOW_UM))))
+                previous = point
     if units is None:
         raise SystemExit(f"{path}: no UNITS line")
     missing = wanted - set(found)
