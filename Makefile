@@ -87,6 +87,8 @@ $(ECO_BUILD)/$(DESIGN).png: $(ECO_BUILD)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(ECO_BUILD) PICTURE=$@ PLACEMENT_PICTURE=$(ECO_BUILD)/$(DESIGN)_placement.png \
 	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ECO_WORK_DIR)/logs/6_picture.log 2>&1 \
 	    || { tail -20 $(ECO_WORK_DIR)/logs/6_picture.log; exit 1; }
+	$(PYTHON) scripts/mark_spares.py --def $(ECO_BUILD)/6_final.def --picture $(ECO_BUILD)/$(DESIGN)_placement.png \
+	    --out $(ECO_BUILD)/$(DESIGN)_spares.png --used $(ECO_SPARES_USED)
 
 # the reference netlist of release 1.2: the base's synthesized netlist with the same change, which the sign-off's
 # equivalence check holds the changed layout to, and make eqcheck-eco proves equal to the changed RTL

@@ -9,8 +9,11 @@ read_def $::env(LAYOUT_DIR)/6_final.def
 # cells and signal wires, without the supply mesh over them
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
 
-# placement alone, where the SRAMs and the standard-cell rows can be told apart; cells under a pixel are not drawn
+# placement alone, where the SRAMs and the standard-cell rows can be told apart; cells under a pixel are not drawn.
+# It shows exactly the die, so that marks can be placed on it by coordinates
 if {[info exists ::env(PLACEMENT_PICTURE)]} {
-    save_image -width 3200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    set die [[ord::get_db_block] getDieArea]
+    save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 3200 \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PLACEMENT_PICTURE)
 }
