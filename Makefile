@@ -120,7 +120,7 @@ signoff: $(ECO_DESIGN) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.def $(ECO_BUI
 	$(SIGNOFF) || status=1; \
 	$(CHECK_PLACED) --netlist $(ECO_BUILD)/1_synth.v --def $(ECO_BUILD)/6_final.def || status=1; \
 	$(CELL_REPORT_ECO) || status=1; \
-	make --no-print-directory views LAYOUT_DIR=$(ECO_BUILD) WORK_DIR=$(ECO_WORK_DIR) || status=1; \
+	make --no-print-directory views VIEWS_LAYOUT=$(ECO_BUILD) || status=1; \
 	make --no-print-directory checks-all $(ECO_CHECKS) || status=1; \
 	exit $$status
 

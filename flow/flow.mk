@@ -90,23 +90,26 @@ layout-clean:
 
 # hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and the SDC of each mode
 VIEWS_DIR ?= build/views
+# the layout that the views are written from; release 1.2's changed layout is named here rather than as LAYOUT_DIR,
+# which would retarget the stage rules
+VIEWS_LAYOUT ?= $(LAYOUT_DIR)
 # the timing models come from the functional SDC less its driving cells, which would otherwise count into every arc
 VIEW_SDC := $(WORK_DIR)/view.sdc
 # the SDC of each mode is written with the reference pins that the sign-off procedure chose, so that it stands alone
 
 .PHONY: views
-views: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
+views: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_LAYOUT)/6_final.gds
 	@mkdir -p $(VIEWS_DIR) $(LOGS)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
+	    LAYOUT_DIR=$(VIEWS_LAYOUT) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
 	        $(PNR) -no_splash -exit $(FLOW_SCRIPTS)/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	    VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
+	    LAYOUT_DIR=$(VIEWS_LAYOUT) VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
 	        $(PNR) -no_splash -exit $(FLOW_SCRIPTS)/views_sdc.tcl > $(LOGS)/views_$$mode.sdc.log 2>&1 \
 	        || { tail -20 $(LOGS)/views_$$mode.sdc.log; exit 1; }; \
 	done
-	cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/$(LAYOUT_DESIGN).gds
+	cp $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/$(LAYOUT_DESIGN).gds
 	ls -l $(VIEWS_DIR)
