@@ -3,8 +3,11 @@ Integration notes
 
 Bluegill-CSM is delivered as one hard macro, ``bluegill_csm``, of 309.96 by
 221.40 um. ``make views`` writes its views from the final layout into
-``build/views/``. Figures below come from the layout of commit ca200ee (sign-off
-run R12, release 1.1) unless another run is named.
+``build/views/``; for release 1.2, ``make signoff`` writes them from the changed
+layout. Figures below come from the layout of commit ca200ee (sign-off run R12,
+release 1.1) unless another run is named. Release 1.2 keeps the pins, the
+outline and the power grid of 1.1; its own figures (R15) are in the README and
+in the run record of R14 and R15.
 
 Views
 -----
