@@ -107,9 +107,9 @@ Cell area                                 8,113 um2           8,141 um2         
 SLVT share                                8.5%                8.5%                8.5%
 Static drop                               0.43%               0.44%               0.44%
 Mutants caught (all / control)            100% / 90%          100% / 90%          100% / 90%
-Full-load cell power at TT                11.63 mW            R14_FULL            11.63 mW
-Idle, partial against full load           11.8%, 30.3%        R14_RATIOS          13.1%, 31.4%
-Block power full, idle, partial (mW)      26.88, 2.66, 7.76   R14_BLOCK           26.89, 2.82, 7.89
+Full-load cell power at TT                11.63 mW            not run             11.63 mW
+Idle, partial against full load           11.8%, 30.3%        not run             13.1%, 31.4%
+Block power full, idle, partial (mW)      26.88, 2.66, 7.76   not run             26.89, 2.82, 7.89
 Cells added, removed, resized, moved      -                   -                   0, 0, 0, 0
 Nets rerouted                             -                   -                   38
 Farthest register, SRAM gate to island    -                   34.6, 19.1 um       34.6, 19.1 um
@@ -122,7 +122,12 @@ R14 took 89 min and R15 78 min of sign-off, side by side. Both record runs
 wrote their rows into ``runs/signoff.csv``. Excerpts are in
 ``r14_signoff_excerpt.txt``.
 
-The own checks passed in both clones except check-scan-shift, whose simulator
+R14's own checks were stopped in check-power, and R15's in check-power and
+check-views, to leave the machine to the release run R16, so the base's power
+was not measured. Release 1.2's power figures come from ``make check-power``
+on the same changed layout (md5 24dd1765, run beside the trial sign-off), and
+its views were checked in R16. The own checks that ran passed in both clones
+except check-scan-shift, whose simulator
 (Icarus) did not compile the SRAM model's new edge counter. The model was
 changed to count through package functions (commit 1b4c847), and the check
 then passed on R15's layout: 8 chains shift, 8,149 cells. Insertion and skew
