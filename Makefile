@@ -133,8 +133,9 @@ signoff-base: $(BUILD)/1_synth.v $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD
 	make --no-print-directory checks-all CHECKS_BUILD=build/checks_base CHECKS_VIEWS=build/views_base || status=1; \
 	exit $$status
 
+# the placed layout is the base's
 early: $(BUILD)/3_place.def
-	$(SIGNOFF) --early $<
+	signoff run $(BASE_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --early $<
 
 bench: $(ECO_DESIGN)
 	$(SIGNOFF) --only design,bench
