@@ -15,15 +15,14 @@ package fakeram7_clock_edges;
     return slot;
   endfunction
 
-  function automatic void count(int slot);
+  function automatic longint count(int slot);
     edges[slot] = edges[slot] + 1;
+    return edges[slot];
   endfunction
 
 endpackage
 
-module fakeram7_256x256
-  import fakeram7_clock_edges::*;
-(
+module fakeram7_256x256 (
   output reg  [255:0] rd_out,
   input       [7:0]   addr_in,
   input               we_in,
@@ -45,12 +44,13 @@ module fakeram7_256x256
   end
 
   int edge_slot = 32;
+  longint edge_count;
 
   initial
-    edge_slot = enroll($sformatf("%m"));
+    edge_slot = fakeram7_clock_edges::enroll($sformatf("%m"));
 
   always @(posedge clk)
     if (edge_slot < 32)
-      count(edge_slot);
+      edge_count = fakeram7_clock_edges::count(edge_slot);
 
 endmodule
