@@ -101,7 +101,7 @@ $(ECO_BUILD)/1_synth.v: $(STAMPS)/eco_netlist.sum
 	    || { tail -20 $(ECO_WORK_DIR)/logs/eco_netlist.log; exit 1; }
 	cp $(FUNC_SDC) $(ECO_BUILD)/1_synth.sdc
 
-eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v
+eco: $(ECO_DESIGN) $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v
 eco-gds: $(ECO_BUILD)/6_final.gds
 eco-picture: $(ECO_BUILD)/$(DESIGN).png
 all: eco-gds
