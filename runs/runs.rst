@@ -16,13 +16,19 @@ R10    01cf01e   sign-off     +36.8 ps  0        +15.4 ps  0         0          
 R11    4c47fd8   sign-off     +38.3 ps  0        +15.6 ps  0         0          8,060 um2
 R12    ca200ee   sign-off     +48.7 ps  0        +15.4 ps  0         0          8,113 um2
 R13    0cc41b6   release      +48.7 ps  0        +15.4 ps  0         0          8,113 um2
+R14    e4ec935   sign-off     +42.1 ps  0        +15.3 ps  0         0          8,141 um2
+R15    e4ec935   sign-off     +42.1 ps  0        +15.3 ps  0         0          8,141 um2
+R16    53ae5b2   release      stopped   -        -         -         -          -
+R17    33a3c50   release      running   -        -         -         -          8,141 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
-WNS and hold of R03, R05, R07, R08 and R10 to R13 are the sign-off's, with extracted parasitics and 5%
+WNS and hold of R03, R05, R07, R08 and R10 to R17 are the sign-off's, with extracted parasitics and 5%
 OCV; R02 and R06 are the flow's own. DRC counts markers beyond the stock rules
 in the sampled windows. Records: ``r01_first_synthesis.rst``,
 ``r02_first_layout.rst``, ``r03_first_signoff.rst``, ``r05_second_signoff.rst``,
 ``r07_closure.rst``, ``r08_release.rst``, ``r09_power_breakdown.rst`` (power
 of the 1.0 layout by class and unit), ``r10_power_recovery.rst`` (R10 to R12:
 release 1.1, R10 failed on one electrical item), ``r13_release.rst`` (release
-1.1).
+1.1), ``r14_spares_and_eco.rst`` (R14, the 1.2 base with spare cells, and R15,
+release 1.2 by a metal-only change, with the trial that failed equivalence),
+``r16_release.rst`` (R16, stopped on the SRAM model, and R17: release 1.2).
