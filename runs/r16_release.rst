@@ -49,7 +49,8 @@ Hand-off views
 ``make views VIEWS_LAYOUT=build/bluegill_csm_eco`` wrote GDS, LEF, SS and FF
 Liberty (each in a session of its own corner), netlist, SPEF and the SDC of
 each mode from the changed layout (md5 24dd1765), and ``make check-views``
-read them back (its result is added below when it ends).
+read them back: PASS (pins, timing and SDC agree; the hand-off SDCs within
+0.36 ps of the mode SDCs). Views are build products and are not committed.
 
 Releases 1.1 and 1.0
 --------------------

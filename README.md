@@ -114,7 +114,7 @@ are committed with the run records: `runs/r14_signoff_excerpt.txt` (R14 and R15)
   release run the machine, as were R15's power and views checks. Release 1.2's power comes from
   `make check-power` on the same changed layout (md5 24dd1765). Its hand-off views were written by
   `make views VIEWS_LAYOUT=build/bluegill_csm_eco` from that layout and checked by
-  `make check-views` (result in `runs/r16_release.rst`).
+  `make check-views`, which passed (`runs/r16_release.rst`).
 * Idle cell power rose from 1.37 to 1.53 mW (13.1% of full load) with the re-placed base, mostly in
   the clock tree; the ungated tree still draws most of it, and a second gate level was excluded by
   review finding R7.
