@@ -35,8 +35,10 @@ did not ask for (fixed in the Makefile after this commit); after ``make
 eco-source`` in the same clone, ``signoff run signoff/bluegill_csm.toml
 --release -j 13 --out build/signoff/release`` ran alone on the machine.
 
-The run had not finished when this record was written; its result is added
-below when it ends.
+It gave SIGNOFF PASS with 30 checks (antenna, rebuilt, levels and faults not
+applicable), lock and record among them: every figure agreed with the rows
+that R15 recorded in ``runs/signoff.csv`` (setup +42.1 ps SS, hold +15.3 ps
+FF). It took 34 min. Excerpt in ``r16_release_excerpt.txt``.
 
 ``make signoff`` was not repeated on 33a3c50. It gave SIGNOFF PASS as R15 on
 commit e4ec935 from a fresh clone with an empty build folder; the changes

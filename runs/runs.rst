@@ -19,7 +19,7 @@ R13    0cc41b6   release      +48.7 ps  0        +15.4 ps  0         0          
 R14    e4ec935   sign-off     +42.1 ps  0        +15.3 ps  0         0          8,141 um2
 R15    e4ec935   sign-off     +42.1 ps  0        +15.3 ps  0         0          8,141 um2
 R16    53ae5b2   release      stopped   -        -         -         -          -
-R17    33a3c50   release      running   -        -         -         -          8,141 um2
+R17    33a3c50   release      +42.1 ps  0        +15.3 ps  0         0          8,141 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
 WNS and hold of R03, R05, R07, R08 and R10 to R17 are the sign-off's, with extracted parasitics and 5%

@@ -20,8 +20,8 @@ removed, moved or resized.
 **Release 1.2** is commit 33a3c50 (named by its commit, since a tag may not travel with the
 repository). From a fresh clone of it with an empty build folder, `make eco-gds eco` and
 `make eco-source` rebuilt both layouts byte-equal to R14's and R15's and the changed sources, and
-`signoff run signoff/bluegill_csm.toml --release` then ran as R17 (`runs/r16_release.rst`; its
-verdict is given there). `make signoff` from a clean checkout with an empty build
+`signoff run signoff/bluegill_csm.toml --release` then gave SIGNOFF PASS with 30 checks, every
+figure equal to R15's (R17, `runs/r16_release.rst`). `make signoff` from a clean checkout with an empty build
 folder gave SIGNOFF PASS as R15 (commit e4ec935); it was not repeated on 33a3c50, whose changes
 after e4ec935 are the SRAM simulation model's edge counter, the views target, records and documents.
 
