@@ -49,7 +49,7 @@ Figures come from the sign-off runs of release 1.2 on commit e4ec935: R15 on the
 and R14 on the base, with the project's own checks (`make checks-all`) in the same clones; R17
 (commit 33a3c50) repeated every R15 sign-off figure. Power of 1.2 comes from `make check-power` on
 the same changed layout (md5 24dd1765) with the checks of commit f5addb5, scan shift from
-`make check-scan-shift` on R15's layout with the model of 33a3c50's predecessor 1b4c847, and DRC
+`make check-scan-shift` on R15's layout with the SRAM model of 33a3c50, and DRC
 from R15's draw and seeds 1 and 2 on a copy of that layout. Release 1.1's figures (R12, commit
 ca200ee) are given for comparison. Power is at TT with the testbench's own activity, with the SRAM
 read-outs detached (`doc/power_table.rst`).
