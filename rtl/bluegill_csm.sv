@@ -255,6 +255,7 @@ module bluegill_csm (
 
   csm_sram_256x256 u_point_x (
     .clk     (core_clk),
+    .rst     (core_reset),
     .scan_en (scan_en),
     .ce      (sram_enable),
     .we      (sram_write),
@@ -265,6 +266,7 @@ module bluegill_csm (
 
   csm_sram_256x256 u_point_y (
     .clk     (core_clk),
+    .rst     (core_reset),
     .scan_en (scan_en),
     .ce      (sram_enable),
     .we      (sram_write),

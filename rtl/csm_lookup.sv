@@ -157,6 +157,7 @@ module csm_lookup #(
 
     csm_sram_256x256 u_sram (
       .clk     (clk),
+      .rst     (rst),
       .scan_en (scan_en),
       .ce      (sram_ce),
       .we      (sram_we),

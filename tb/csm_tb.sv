@@ -129,6 +129,7 @@ module csm_tb;
   endfunction
 
   `include "csm_ports.svh"
+  `include "csm_sram_clocks.svh"
   `include "csm_axi.svh"
   `include "csm_flows.svh"
   `include "csm_tests.svh"

@@ -93,6 +93,7 @@ endtask
 task automatic test_idle();
   int quiet;
   realtime start_ns;
+  longint edges_before;
   quiet = 12000;
   void'($value$plusargs("idle_cycles=%d", quiet));
   watchdog_cycles = 40000 + quiet;
@@ -108,8 +109,11 @@ task automatic test_idle();
   check_settled("before the quiet stretch");
 
   start_ns = $realtime;
+  edges_before = sram_edges_total();
   $display("FIGURE idle_start_ns %0d", longint'(start_ns));
   wait_core(quiet);
+  if (sram_edges_total() != edges_before)
+    fail($sformatf("%0d SRAM clock edges in the quiet stretch, expected none", sram_edges_total() - edges_before));
   $display("FIGURE idle_end_ns %0d", longint'($realtime));
   if (matches_started != 1 || results_seen != 1)
     fail("the block did something in the quiet stretch");
@@ -199,6 +203,20 @@ task automatic wait_match_running(int limit);
       fail($sformatf("no match started within %0d cycles", limit));
   end
 endtask
+
+// one row of level 0 in the grid's first beat, and a scan along it
+function automatic void scene_first_beat();
+  csm_scene::grid_fill(0);
+  for (int x = 0; x < 32; x++)
+    csm_scene::scene_grid[0][0][x] = 8'(csm_scene::random_range(1, 255));
+  csm_scene::grid_pool();
+  csm_scene::config_sweep(1, 0, 0.0, 16, 0);
+  csm_scene::scene_count = 16;
+  for (int i = 0; i < 16; i++) begin
+    csm_scene::scene_x[i] = 16'((i - 8) * 256);
+    csm_scene::scene_y[i] = 16'd0;
+  end
+endfunction
 
 // after a core reset: grid, configuration and a scan offered in the first cycles
 task automatic recover_after_core_reset(int count, int angles, string what);
@@ -393,6 +411,40 @@ task automatic test_resets();
   wait_core(8);
   test_mode = 1'b0;
   recover_after_core_reset(64, 4, "core reset in test_mode");
+
+  // core resets in mid-search, so that the SRAMs have accesses in the cycle before; a new load and
+  // scan are offered from the first cycle after each reset ends, and the load's first beat holds
+  // every cell that the next match can score
+  for (int k = 0; k < 6; k++) begin
+    int first_cycles;
+    csm_scene::grid_rooms();
+    load_grid(6000);
+    scene_rooms_scan(256, 15, 8);
+    write_config(csm_scene::scene_config, 0);
+    commit();
+    queue_scan(256, 1);
+    wait_match_running(8000);
+    wait_core(30 + 211 * k);
+    core_reset_assert(phase[(p + k) % 4] * core_period);
+    first_cycles = first_cycles_seen;
+    earlier = results_seen;
+    scene_first_beat();
+    queue_grid(-1, 0);
+    queue_scan(16, 1);
+    wait_cfg(4);
+    core_reset_release(phase[(q + k) % 4] * core_period);
+    write_config(csm_scene::scene_config, 0);
+    commit();
+    wait_results(earlier + 1, 20000);
+    if (first_cycles_seen != first_cycles + 1)
+      fail($sformatf("bench: %0d ends of the core reset seen, expected one", first_cycles_seen - first_cycles));
+    if (!first_cycle_grid || !first_cycle_point)
+      fail($sformatf("bench: grid_tvalid %b and point_valid with point_first %b in the first cycle after the core reset, expected both",
+                     first_cycle_grid, first_cycle_point));
+    if (last_result_word[47:32] == 16'd0)
+      fail("bench: the match after the reset scored nothing, so it did not read the first grid beat");
+    check_settled("first cycle after a core reset");
+  end
 endtask
 
 // writes and events across the half-rate crossing
