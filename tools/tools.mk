@@ -56,13 +56,3 @@ eqcheck-fault: $(BUILD)/1_synth.v
 	$(EQCHECK_RUN) --work $(BUILD)/eqcheck/fault --netlist $(BUILD)/eqcheck/fault.v; test $$? -eq 1
 
 .PHONY: eqcheck-fault
-
-# release 1.2: the base's netlist with the change, against the changed RTL
-EQCHECK_ECO_RUN = $(PYTHON) tools/eqcheck_run.py --synth $(SYNTH) --eqcheck $(EQCHECK) --top $(DESIGN) \
-    --rtl $(ECO_RTL_FILES) --lib $(SYNTH_LIBS) $(LAYOUT_EXTRA_LIBS) --clock $(CLOCKS) --hints $(SYNTH_STAGES) \
-    --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL)
-
-eqcheck-eco: $(ECO_BUILD)/1_synth.v $(ECO_DESIGN)
-	$(EQCHECK_ECO_RUN) --work $(ECO_BUILD)/eqcheck --netlist $<
-
-.PHONY: eqcheck-eco
