@@ -34,6 +34,8 @@ CHECKS_SCAN_OFF_CHAIN ?= u_resets.u_*_sync.*
 CHECKS_SPARE_PATTERN ?= spare_*
 CHECKS_SPARE_DEF ?= $(CHECKS_FINAL_DEF)
 CHECKS_SPARE_DISTANCE ?= 45
+# the islands' grid over the core (spare_columns and spare_rows of the flow's settings)
+CHECKS_SPARE_GRID ?= 10 6
 # names or patterns of the spares that a metal-only change puts to use, which are reported rather than failed
 CHECKS_SPARES_USED ?=
 CHECKS_POWER_NETLIST ?= $(CHECKS_FINAL_NETLIST)
@@ -96,6 +98,7 @@ check-scan-shift:
 
 check-spares:
 	$(CHECKS_RUN)/spares.py --def $(CHECKS_SPARE_DEF) --lef $(CHECKS_LEFS) --max-distance $(CHECKS_SPARE_DISTANCE) \
+	    --grid $(CHECKS_SPARE_GRID) \
 	    $(if $(CHECKS_SPARES_USED),--used $(foreach name,$(CHECKS_SPARES_USED),'$(name)'))
 
 # the final netlist with its layout; the synthesized one, without parasitics, until the layout exists

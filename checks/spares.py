@@ -342,6 +342,51 @@ def check(args):
         ys = [y for _, y in cells]
         print(f"  island {island.number:02d}  centre ({(min(xs) + max(xs)) / 2:7.2f}, {(min(ys) + max(ys)) / 2:7.2f}) um, "
               f"{len(island.cells)} spares")
+    # spacing on the grid: no two islands closer than half the pitch in both directions
+    if args.grid:
+        rows = [tuple(int(value) for value in found) for found in
+                re.findall(r"^\s*ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)",
+                           readers.read_text(args.layout), re.M)]
+        if not rows:
+            readers.fail(f"{args.layout}: no ROW statement, so the core and the grid pitch are unknown")
+        heights = sorted({y for _, y, _, _, _, _ in rows})
+        row_height = heights[1] - heights[0] if len(heights) > 1 else 0
+        core = (min(x for x, _, _, _, _, _ in rows), heights[0],
+                max(x + count * step for x, _, count, _, step, _ in rows), heights[-1] + row_height)
+        pitch_x = (core[2] - core[0]) / units / args.grid[0]
+        pitch_y = (core[3] - core[1]) / units / args.grid[1]
+        centres = {}
+        for island in ordered:
+            xs = [x for x, _ in island.points]
+            ys = [y for _, y in island.points]
+            centres[island.number] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+        closest = None
+        crowded = []
+        numbers = sorted(centres)
+        span_x = core[2] - core[0]
+        span_y = core[3] - core[1]
+        for first, a in enumerate(numbers):
+            for b in numbers[first + 1:]:
+                # twice the distance in database units, so that exactly half a pitch compares exactly
+                twice_x = round(2 * abs(centres[a][0] - centres[b][0]) * units)
+                twice_y = round(2 * abs(centres[a][1] - centres[b][1]) * units)
+                spread = max(twice_x * args.grid[0] / span_x, twice_y * args.grid[1] / span_y) / 2
+                if closest is None or spread < closest[0]:
+                    closest = (spread, a, b)
+                if twice_x * args.grid[0] < span_x and twice_y * args.grid[1] < span_y:
+                    crowded.append(f"islands {a:02d} and {b:02d} are {abs(centres[a][0] - centres[b][0]):.2f} by "
+                                   f"{abs(centres[a][1] - centres[b][1]):.2f} um apart")
+        sites = len({(round(x, 2), round(y, 2)) for x, y in centres.values()})
+        print(f"spacing           grid of {args.grid[0]} by {args.grid[1]}, pitch {pitch_x:.2f} by {pitch_y:.2f} um; "
+              f"{sites} distinct island sites")
+        if closest:
+            print(f"  closest pair    islands {closest[1]:02d} and {closest[2]:02d}, {closest[0]:.2f} of a pitch "
+                  f"(at least 0.5)")
+        if crowded:
+            problems.append(f"{len(crowded)} pairs of islands closer than half the grid pitch: " + "; ".join(crowded[:5]))
+        if sites != len(centres):
+            problems.append(f"{len(centres)} islands stand on {sites} sites")
+
     if used:
         print(f"used spares       {len(used)}")
         for name in sorted(used):
@@ -399,6 +444,8 @@ def main():
     parser.add_argument("--used", nargs="*", default=[],
                         help="spares that a change has put to use (names or patterns, or @FILE with one a line); "
                              "they are reported, not held to the tie and open-output rules")
+    parser.add_argument("--grid", type=int, nargs=2, metavar=("COLUMNS", "ROWS"),
+                        help="the islands' grid over the core, whose rows give the pitch")
     parser.add_argument("--prefix", default="spare", help="spares are named PREFIX_iNN_KIND")
     parser.add_argument("--tie-kind", default="tie")
     parser.add_argument("--register-masters", nargs="+", default=["DFF*", "SDF*"])

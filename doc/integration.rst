@@ -168,17 +168,42 @@ is open. Spares and tie nets are marked dont_touch, so repair leaves them
 alone. ``make check-spares`` lists them by kind, the spares in use, and the
 largest distance from any register or SRAM clock gate to an island.
 
-A later change in metal alone follows the script of release 1.2
-(``flow/bluegill_csm/eco_sram_reset.tcl``). It reads the signed-off database,
-finds the nets to change by query, takes the nearest unused spare of the kind
-needed, moves its inputs from the tie net to the functional nets and connects
-its output. The wires of every net whose pins changed are removed and routed
-again by an incremental global route and a detailed route, with the fill
-cells in place, and the SRAM pin ends are pulled back as in the base flow.
-No cell is added, moved or resized. The sign-off configuration then holds the
-result against the base with a ``[frozen]`` section that keeps base_layers,
-placement, pins, pin order and outline. Release 1.2 used ten of the AND2x2
-spares, one beside each SRAM clock gate.
+A later change in metal alone is a script of its own on the signed-off
+database, run by make into a layout folder of its own, with the procedures of
+``flow/lib/eco.tcl``:
+
+=========================  ===================================================
+Procedure                  Use
+=========================  ===================================================
+``unused_spares KIND``     the spares of one kind whose inputs are still on
+                           their tie net and whose outputs are open
+``nearest_spare``          of a list of spares, the one nearest to a point
+                           (Manhattan distance, database units)
+``begin_metal_change``     the incremental global route, started ahead of the
+                           first change of a connection
+``reconnect_pin``          one pin moved to a net, through the dont_touch marks
+                           of the spare and its tie net; returns the nets whose
+                           wiring changes
+``finish_metal_change``    the old wires of the touched nets removed, the
+                           incremental global route ended, a detailed route
+                           with the fill in place, and the SRAM pin ends pulled
+                           back as in the base flow
+``add_reference_cell``     a new cell in the synthesized netlist, connected
+                           like the spare that it stands for
+=========================  ===================================================
+
+The change finds the nets to change by query, takes the nearest unused spare of
+the kind needed, and moves its inputs from the tie net to the functional nets
+and its output to its load. No cell is added, moved or resized. The reference
+netlist is the signed-off ``1_synth.v`` with a new cell for each spare put to
+use (``add_reference_cell``), written out by ``write_verilog``, and the change's
+RTL must be proved equal to it with the project's equivalence step before
+sign-off. The change gets a sign-off configuration of its own that includes
+this one's limits, names the changed RTL, the reference netlist as
+``files.synth`` and the changed layout, and holds the result against the
+signed-off DEF with a ``[frozen]`` table that keeps base_layers, placement,
+pins, pin_order and outline. ``make check-spares CHECKS_SPARES_USED=...`` then
+lists the spares in use. Release 1.2 was made this way (commit 33a3c50).
 
 A spare flop has its clock pin tied low. A change that uses one connects the
 clock pin to the leaf net of a nearby register of the same clock and gate,

@@ -90,8 +90,7 @@ layout-clean:
 
 # hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and the SDC of each mode
 VIEWS_DIR ?= build/views
-# the layout that the views are written from; release 1.2's changed layout is named here rather than as LAYOUT_DIR,
-# which would retarget the stage rules
+# the layout that the views are written from; naming another one here leaves the stage rules alone
 VIEWS_LAYOUT ?= $(LAYOUT_DIR)
 # the timing models come from the functional SDC less its driving cells, which would otherwise count into every arc
 VIEW_SDC := $(WORK_DIR)/view.sdc

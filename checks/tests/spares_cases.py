@@ -32,7 +32,8 @@ REGISTERS = [("reg_a", "DFFHQNx1_ASAP7_75t_L", 40, 40), ("reg_b", "SDFHx1_ASAP7_
              ("reg_far", "SDFHx1_ASAP7_75t_L", 215, 35)]
 
 
-def layout(drop_island=None, drop_kind=None, off_tie=None, output_used=None, gate=True, spares=True, cut=False):
+def layout(drop_island=None, drop_kind=None, off_tie=None, output_used=None, gate=True, spares=True, cut=False,
+           moved=None, rows=True):
     components = []
     nets = {}
 
@@ -42,6 +43,8 @@ def layout(drop_island=None, drop_kind=None, off_tie=None, output_used=None, gat
     for number, x, y in ISLANDS if spares else []:
         if number == drop_island:
             continue
+        if moved and number == moved[0]:
+            x, y = moved[1:]
         prefix = f"spare_i{number:02d}"
         cells = [("tie", "TIELOx1_ASAP7_75t_L", [], "L")] + [cell for cell in SPARES
                                                                  if (number, cell[0]) != drop_kind]
@@ -80,8 +83,11 @@ def layout(drop_island=None, drop_kind=None, off_tie=None, output_used=None, gat
         nets["core_clk"].append(("u_sram", "clk"))
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN spares_example ;",
-             f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {240 * UNITS} {120 * UNITS} ) ;",
-             f"COMPONENTS {len(components)} ;"] + [f"    {line}" for line in components] + ["END COMPONENTS",
+             f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {240 * UNITS} {120 * UNITS} ) ;"]
+    if rows:
+        lines += [f"ROW row_{y} asap7sc7p5t 0 {y} N DO {240 * UNITS // 54} BY 1 STEP 54 0 ;"
+                  for y in (0, ROW, 120 * UNITS - ROW)]
+    lines += [f"COMPONENTS {len(components)} ;"] + [f"    {line}" for line in components] + ["END COMPONENTS",
              "PINS 1 ;", "    - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK ;", "END PINS",
              f"NETS {len(nets)} ;"]
     for net, connections in nets.items():
@@ -116,6 +122,9 @@ def write_inputs(folder):
         "spares_no_gate.def": layout(gate=False),
         "spares_none.def": layout(spares=False),
         "spares_cut.def": layout(cut=True),
+        "spares_crowded.def": layout(moved=(1, 45, 40)),
+        "spares_stacked.def": layout(moved=(1, 30, 30)),
+        "spares_no_rows.def": layout(rows=False),
         "scan_spares.v": scan_netlist(False),
         "scan_spares_stray.v": scan_netlist(True),
     }
@@ -132,6 +141,14 @@ def cases(args):
     scan = python + [os.path.join(CHECKS, "scan_shift.py"), "--lib"] + args.libs + ["--cache", args.cache]
     return [
         ("spares good", spares + [f"{inputs}/spares_good.def"], True, r"8 islands, 64 spares"),
+        ("spares good on the grid", spares + [f"{inputs}/spares_good.def", "--grid", "4", "2"], True,
+         r"8 distinct island sites\n.*closest pair    islands \d\d and \d\d, 1\.00 of a pitch"),
+        ("spares islands crowded", spares + [f"{inputs}/spares_crowded.def", "--grid", "4", "2"], False,
+         r"miss: 1 pairs of islands closer than half the grid pitch: islands 00 and 01 are 15\.00 by 10\.00 um"),
+        ("spares islands stacked", spares + [f"{inputs}/spares_stacked.def", "--grid", "4", "2"], False,
+         r"7 distinct island sites.*miss: 8 islands stand on 7 sites"),
+        ("spares grid without rows", spares + [f"{inputs}/spares_no_rows.def", "--grid", "4", "2"], False,
+         r"no ROW statement"),
         ("spares island removed", spares + [f"{inputs}/spares_no_island.def"], False,
          r"miss: 1 of 3 registers are farther than 45 um from any island: reg_far [5-9]\d\.\d um"),
         ("spares input off its tie", spares + [f"{inputs}/spares_off_tie.def"], False,

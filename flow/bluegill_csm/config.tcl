@@ -140,7 +140,3 @@ set supply_volts 0.63
 set drop_limit_pct 3.0
 set macro_power_w 0.003
 
-# metal-only change of release 1.2
-set eco_reset_register {^u_resets\.core_reset_q\M}
-set eco_spare_pattern {^spare_i\d+_and2$}
-set eco_netlist_and2 AND2x2_ASAP7_75t_L
