@@ -9,6 +9,9 @@ FUNC_SDC ?= constraints/$(LAYOUT_DESIGN).func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_THREADS ?= 4
 OPENROAD ?= openroad
+PYTHON ?= python3
+# cells that the layout picture marks beside the spare islands (regular expressions)
+PICTURE_MARKS ?=
 KLAYOUT ?= klayout
 export LAYOUT_DIR WORK_DIR NETLIST FUNC_SDC PLATFORM_DIR LAYOUT_THREADS
 
@@ -23,7 +26,7 @@ CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(FLOW_SCRIP
 ROUTE_INPUTS := $(LAYOUT_DIR)/4_cts.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(FLOW_SCRIPTS)/route.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/5_route.odb $(FUNC_SDC) $(FLOW_LIBRARY) $(addprefix $(FLOW_SCRIPTS)/,final.tcl eco.tcl)
 GDS_INPUTS := $(LAYOUT_DIR)/6_final.def flow/merge_gds.py
-PICTURE_INPUTS := $(LAYOUT_DIR)/6_final.def flow/picture.tcl
+PICTURE_INPUTS := $(LAYOUT_DIR)/6_final.def flow/picture.tcl scripts/mark_spares.py
 
 .PHONY: floorplan place cts route final gds picture layout layout-clean FORCE
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
@@ -84,6 +87,8 @@ $(LAYOUT_DIR)/$(LAYOUT_DESIGN).png: $(STAMPS)/picture.sum
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACEMENT_PICTURE=$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placement.png $(OPENROAD) -no_splash -exit flow/picture.tcl \
 	    > $(LOGS)/6_picture.log 2>&1 || { tail -20 $(LOGS)/6_picture.log; exit 1; }
+	$(PYTHON) scripts/mark_spares.py --def $(LAYOUT_DIR)/6_final.def --picture $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placement.png \
+	    --out $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_spares.png $(if $(PICTURE_MARKS),--mark $(PICTURE_MARKS))
 
 layout-clean:
 	rm -rf $(STAMPS) $(addprefix $(LAYOUT_DIR)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb 6_final.def 6_final.gds $(LAYOUT_DESIGN).png)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Marks the spare islands of a layout on a picture of its whole die."""
+"""Marks the spare islands of a layout, and any other named cells, on a picture of its whole die."""
 import argparse
 import re
 import subprocess
@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--picture", required=True, help="a picture of exactly the die area")
     parser.add_argument("--out", required=True)
     parser.add_argument("--used", nargs="*", default=[], help="spares in use, marked in another colour")
+    parser.add_argument("--mark", nargs="*", default=[], help="regular expressions of other cells, marked by a square")
     args = parser.parse_args()
 
     text = open(args.layout).read()
@@ -38,9 +39,24 @@ def main():
         radius = width / 120
         draw += ["-fill", "none", "-stroke", colour, "-strokewidth", f"{width / 300:.0f}",
                  "-draw", f"circle {column:.0f},{row:.0f} {column + radius:.0f},{row:.0f}"]
+    marked = []
+    for pattern in args.mark:
+        found = [(name, int(x), int(y)) for name, x, y in
+                 re.findall(r"^\s*- (\S+) \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M)
+                 if re.search(pattern, name.replace("\\", ""))]
+        if not found:
+            sys.exit(f"{args.layout}: no cell matches {pattern}")
+        marked += found
+    for name, x, y in marked:
+        column = (x - x0) / (x1 - x0) * width
+        row = height - (y - y0) / (y1 - y0) * height
+        side = width / 80
+        draw += ["-fill", "none", "-stroke", "lime", "-strokewidth", f"{width / 250:.0f}",
+                 "-draw", f"rectangle {column - side:.0f},{row - side:.0f} {column + side:.0f},{row + side:.0f}"]
     subprocess.run(["convert", args.picture] + draw + [args.out], check=True)
     print(f"{args.out}: {len(islands)} islands marked, "
-          f"{sum(any(cell[2] for cell in cells) for cells in islands.values())} with a spare in use")
+          f"{sum(any(cell[2] for cell in cells) for cells in islands.values())} with a spare in use, "
+          f"{len(marked)} other cells marked ({', '.join(name for name, _, _ in marked)})")
 
 
 if __name__ == "__main__":
