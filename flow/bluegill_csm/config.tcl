@@ -103,17 +103,22 @@ set clock_estimate_layer M5
 set clock_balance_corner slow
 set sram_gate_master ICGx4_ASAP7_75t_SL
 set sram_gate_delay 45.0
-# the point SRAMs aim this far ahead of the latest register; the skew report counts late arrivals, and
-# the registers come out about 25 ps later after repair
+# the point SRAMs aim this far ahead of the latest register, which holds the skew to flops and SRAMs near the
+# 45 ps that the plan allows, 35 ps inside the limit
 set sram_early_pattern {^u_point_[xy]\M}
-set sram_clock_span 55.0
+set sram_clock_span 45.0
 set sram_early_weight 3.0
 set sram_gate_reach 40.0
 set sram_gate_detour 2.0
+# nets timed for each early SRAM's gate
+set sram_trials 6
 set clock_wire_delay 0.3
 set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_buffer_delay 18.0
 set tree_skew 50
+# the tree builder aims its leaves at this slew but eases the aim where no other tree holds it, and then
+# builds a deeper trunk of smaller buffers; bound it to the aim that release 1.1's tree met
+set tree_slew 32.6
 set sink_cluster_size 20
 set max_insertion 350
 set max_skew 80

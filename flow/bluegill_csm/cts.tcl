@@ -24,7 +24,7 @@ foreach {iterm net} [macro_clock_pins] {
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew \
-    -sink_clustering_size $sink_cluster_size
+    -max_slew $tree_slew -sink_clustering_size $sink_cluster_size
 
 # the tree builder puts its root buffer after every clock gate too, where a gate's own drive and a smaller
 # buffer serve the few leaf buffers below it; the root buffer's internal power switches with every open cycle
@@ -89,7 +89,7 @@ foreach pass {nominal measured} {
         set place [$gate getBBox]
         set x [expr {([$place xMin] + [$place xMax]) / 2}]
         set y [expr {([$place yMin] + [$place yMax]) / 2}]
-        set best {}
+        set ranked {}
         foreach candidate [tree_nets $root] {
             set driver [$candidate getFirstOutput]
             if {$driver eq "NULL"} {
@@ -104,16 +104,33 @@ foreach pass {nominal measured} {
             set dy [expr {([$box yMin] + [$box yMax]) / 2}]
             set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
             set reach [expr {$arrival + $clock_wire_delay * $distance + [dict get $gate_delays $gate]}]
-            set miss [expr {($reach < $target ? $sram_early_weight : 1.0) * abs($reach - $target)
-                + $sram_gate_detour * max(0.0, $distance - $sram_gate_reach)}]
-            if {$best eq {} || $miss < [lindex $best 1]} {
-                set best [list $candidate $miss $reach]
-            }
+            set detour [expr {$sram_gate_detour * max(0.0, $distance - $sram_gate_reach)}]
+            set miss [expr {($reach < $target ? $sram_early_weight : 1.0) * abs($reach - $target) + $detour}]
+            lappend ranked [list $candidate $miss $detour]
         }
-        if {$best eq {}} {
+        if {$ranked eq {}} {
             error "no clock tree net under [$root getName] for [$gate getName]"
         }
-        hang_gate $gate $iterm [lindex $best 0]
+        set ranked [lsort -real -index 1 $ranked]
+        hang_gate $gate $iterm [lindex $ranked 0 0]
+
+        # the wire term misjudges the long branches that reach the early SRAMs by up to 11 ps, and those SRAMs
+        # set the early end of the skew, so the best few nets are tried and timed
+        if {$pass eq "measured" && [regexp $sram_early_pattern [[$iterm getInst] getName]]} {
+            set tried {}
+            foreach entry [lrange $ranked 0 [expr {$sram_trials - 1}]] {
+                lassign $entry candidate miss detour
+                hang_gate $gate $iterm $candidate
+                estimate_parasitics -placement
+                set at_sram [pin_arrival [get_pins [pin_name $iterm]] $clock_balance_corner]
+                lappend tried [list $candidate [expr {($at_sram < $target ? $sram_early_weight : 1.0)
+                    * abs($at_sram - $target) + $detour}] $at_sram]
+            }
+            set chosen [lindex [lsort -real -index 1 $tried] 0]
+            hang_gate $gate $iterm [lindex $chosen 0]
+            puts [format "trial: %s on %s, %.1f ps against %.1f ps, best of %d nets" [pin_name $iterm] \
+                [[lindex $chosen 0] getName] [lindex $chosen 2] $target [llength $tried]]
+        }
     }
     estimate_parasitics -placement
     foreach {iterm gate root clock} $sram_gates {
