@@ -47,17 +47,21 @@ CHECKS_POWER_RUN ?=
 CHECKS_POWER_FLAGS ?=
 CHECKS_BREAKDOWN_FLAGS ?=
 # limits: idle and partial-load cell power in percent of full load, block power (cells and SRAMs) in mW,
-# full-load cell power in mW (release 1.0's published figure) and flops behind clock gates in percent
+# cell power in mW of each window (release 1.1's figures, which release 1.3 holds to) and flops behind clock
+# gates in percent
 CHECKS_POWER_IDLE_RATIO ?= 15
 CHECKS_POWER_PARTIAL_RATIO ?= 40
 CHECKS_POWER_FULL_BLOCK ?= 37.5
 CHECKS_POWER_IDLE_BLOCK ?= 3.5
 CHECKS_POWER_PARTIAL_BLOCK ?= 12
-CHECKS_POWER_FULL_CELLS ?= 11.79
+CHECKS_POWER_FULL_CELLS ?= 11.63
+CHECKS_POWER_IDLE_CELLS ?= 1.37
+CHECKS_POWER_PARTIAL_CELLS ?= 3.52
 CHECKS_POWER_GATING ?= 90
 CHECKS_POWER_LIMITS = --ratio idle=$(CHECKS_POWER_IDLE_RATIO) partial=$(CHECKS_POWER_PARTIAL_RATIO) \
     --block-limit workload=$(CHECKS_POWER_FULL_BLOCK) idle=$(CHECKS_POWER_IDLE_BLOCK) \
-    partial=$(CHECKS_POWER_PARTIAL_BLOCK) --cell-limit workload=$(CHECKS_POWER_FULL_CELLS)
+    partial=$(CHECKS_POWER_PARTIAL_BLOCK) --cell-limit workload=$(CHECKS_POWER_FULL_CELLS) \
+    idle=$(CHECKS_POWER_IDLE_CELLS) partial=$(CHECKS_POWER_PARTIAL_CELLS)
 CHECKS_VIEWS ?= build/views
 CHECKS_SIM_ENV = $(if $(SIM),SIM=$(SIM))
 

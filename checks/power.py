@@ -54,6 +54,26 @@ RELEASE_11 = {
 
 # Cell-power bars that were set from release 1.0: its published figure (run R07, commit 8dcc71b, read-outs
 # attached) and what run R09 measured on the same layout with the read-outs detached, in mW.
+RELEASE_12 = {
+    "name": "release 1.2, run R15, commit e4ec935",
+    "layout": "6_final.def, md5 24dd1765f61b7902a0e5a61972a4380a",
+    "seed": 1,
+    "windows": {"workload": (11035, 76557), "idle": (11115, 22431), "partial": (5018, 76131)},
+    "gated": (8125, 8213),
+    "figures": {
+        "workload": {"Clock": 2.463, "Sequential": 3.766, "Combinational": 5.272, "Leakage": 0.133,
+                     "cells": 11.634, "sram_clock": 13.157, "sram_access": 0.060, "sram_leakage": 1.289,
+                     "readout": 0.746, "srams": 15.251},
+        "idle": {"Clock": 1.097, "Sequential": 0.061, "Combinational": 0.210, "Leakage": 0.162,
+                 "cells": 1.529, "sram_clock": 0.000, "sram_access": 0.000, "sram_leakage": 1.289,
+                 "readout": 0.000, "srams": 1.289},
+        "partial": {"Clock": 1.379, "Sequential": 0.846, "Combinational": 1.286, "Leakage": 0.145,
+                    "cells": 3.656, "sram_clock": 2.714, "sram_access": 0.013, "sram_leakage": 1.289,
+                    "readout": 0.216, "srams": 4.232},
+    },
+}
+# the releases that each figure stands beside, latest first
+EARLIER = [RELEASE_12, RELEASE_11]
 RELEASE_10_CELLS = {"workload": (11.794, 12.113)}
 
 HARNESS = """`timescale 1ns/1ps
@@ -400,8 +420,6 @@ def write_table(args, tests, rows, libraries, gating):
     volts, degrees = corner_of(libraries)
     layout = args.def_path or args.netlist
     run = args.run_name or layout
-    name = RELEASE_11["name"]
-    reference = RELEASE_11["figures"]
 
     def mw(value):
         return "" if value is None else f"{value:.3f}"
@@ -423,7 +441,8 @@ def write_table(args, tests, rows, libraries, gating):
     def by_window(columns, keys, ratio=False):
         body = []
         for test in tests:
-            for first, (source, figures) in enumerate([(label(test), rows), (name, reference)]):
+            sources = [(label(test), rows)] + [(release["name"], release["figures"]) for release in EARLIER]
+            for first, (source, figures) in enumerate(sources):
                 values = figures.get(test, {})
                 line = [WINDOW_NAMES.get(test, test) if not first else "", source]
                 line += [mw(block_of(values)) if key == "block" else mw(values.get(key)) for key in keys]
@@ -445,8 +464,10 @@ def write_table(args, tests, rows, libraries, gating):
               "pins and the accesses by the clock pin's energy per edge, plus the switching of the read-out nets "
               "(0.5 C V^2 times the trace's toggle rate, with C from the parasitics). Block power is the sum of "
               "the two.", "",
-              f"Each figure stands beside that of {name} ({RELEASE_11['layout']}), which was measured in the "
-              f"same way, with the read-outs detached and bench seed {RELEASE_11['seed']}.", ""]
+              "Each figure stands beside those of " + " and ".join(f"{release['name']} ({release['layout']})"
+                                                          for release in EARLIER)
+              + ", which were measured in the same way, with the read-outs detached and bench seed "
+              + ", ".join(sorted({str(release["seed"]) for release in EARLIER})) + ".", ""]
 
     workloads = []
     for test in tests:
@@ -455,36 +476,49 @@ def write_table(args, tests, rows, libraries, gating):
         text = WORKLOADS.get(test, "")
         if busy is not None:
             text += f", busy {busy}% of the window"
-        before = RELEASE_11["windows"].get(test)
+        before = [release["windows"].get(test) for release in EARLIER]
         workloads.append([f"``+test={test}``", args.seed, f"{window['start']:,} to {window['end']:,}",
-                          f"{window['end'] - window['start']:,}",
-                          f"{before[0]:,} to {before[1]:,}" if before else "", text])
-    lines += rst_table(["Bench run", "Seed", "Window (ns)", "Length (ns)", "Release 1.1 window (ns)", "Workload"],
-                       workloads) + [""]
+                          f"{window['end'] - window['start']:,}"]
+                         + [f"{old[0]:,} to {old[1]:,}" if old else "" for old in before] + [text])
+    lines += rst_table(["Bench run", "Seed", "Window (ns)", "Length (ns)"]
+                       + [f"{release['name'].split(',')[0].capitalize()} window (ns)" for release in EARLIER]
+                       + ["Workload"], workloads) + [""]
 
     # limits
     lines += heading("Limits", "-")
     body = []
 
     def earlier(test, key):
-        if key == "ratio":
-            return ratio_of(reference, test)
-        figures = reference.get(test, {})
-        value = mw(block_of(figures) if key == "block" else figures.get(key))
-        return f"{value} mW" if value else ""
+        found = []
+        for release in EARLIER:
+            reference = release["figures"]
+            if key == "ratio":
+                found.append(ratio_of(reference, test))
+                continue
+            figures = reference.get(test, {})
+            value = mw(block_of(figures) if key == "block" else figures.get(key))
+            found.append(f"{value} mW" if value else "")
+        return found
 
     for test, limit in args.ratio.items():
         body.append([f"{ADJECTIVES.get(test, test).capitalize()} cell power against full load",
-                     f"at most {limit:g}%", f"{rows[test]['ratio']:.1f}%", earlier(test, "ratio"),
+                     f"at most {limit:g}%", f"{rows[test]['ratio']:.1f}%", *earlier(test, "ratio"),
                      "met" if rows[test]["ratio"] <= limit else "missed"])
     for key, limits in (("block", args.block_limit), ("cells", args.cell_limit)):
         for test, limit in limits.items():
             what = "block power" if key == "block" else "cell power"
             body.append([f"{ADJECTIVES.get(test, test).capitalize()} {what}", f"at most {limit:g} mW",
-                         f"{rows[test][key]:.3f} mW", earlier(test, key),
+                         f"{rows[test][key]:.3f} mW", *earlier(test, key),
                          "met" if rows[test][key] <= limit else "missed"])
-    lines += rst_table(["Limit", "Bar", run, "Release 1.1", "Result"], body)
+    lines += rst_table(["Limit", "Bar", run] + [release["name"].split(",")[0].capitalize() for release in EARLIER]
+                       + ["Result"], body)
     for test, limit in args.cell_limit.items():
+        holders = [release["name"] for release in EARLIER
+                   if round(release["figures"].get(test, {}).get("cells", -1.0), 2) == round(limit, 2)]
+        if holders:
+            lines += ["", f"The {ADJECTIVES.get(test, test)} cell-power bar of {limit:g} mW is the figure of "
+                          f"{holders[-1]}."]
+            continue
         if test not in RELEASE_10_CELLS:
             continue
         old, new = RELEASE_10_CELLS[test]
@@ -495,10 +529,10 @@ def write_table(args, tests, rows, libraries, gating):
                       f"that layout by the method of this table, so the bar is the "
                       f"{'stricter' if limit < new else 'looser'} one."]
     if gating:
-        old_gated, old_flops = RELEASE_11["gated"]
+        had = "; ".join(f"{release['name'].split(',')[0]} had {release['gated'][0]:,} of {release['gated'][1]:,} "
+                        f"({100.0 * release['gated'][0] / release['gated'][1]:.1f}%)" for release in EARLIER)
         lines += ["", f"Flops behind clock gates: {gating[0]:,} of {gating[1]:,} ({gating[2]:.1f}%, "
-                      f"at least {args.gating_target:g}%). Release 1.1 had {old_gated:,} of {old_flops:,} "
-                      f"({100.0 * old_gated / old_flops:.1f}%)."]
+                      f"at least {args.gating_target:g}%). {had[0].upper()}{had[1:]}."]
     lines += [""]
 
     # figures by window
