@@ -30,6 +30,9 @@ CHECKS_SPEF ?=
 CHECKS_SCAN_NETLIST ?= $(CHECKS_FINAL_NETLIST)
 # the reset synchronizers' four flops are kept out of scan, so that no chain ends on a synchronizer stage
 CHECKS_SCAN_OFF_CHAIN ?= u_resets.u_*_sync.*
+# hold buffers of the routed netlist, at most release 1.1's count
+CHECKS_HOLD_NETLIST ?= $(CHECKS_FINAL_NETLIST)
+CHECKS_HOLD_MAX ?= 6489
 # spare cells, whose flops stay off the chains; the distance is from any register or SRAM clock gate, in um
 CHECKS_SPARE_PATTERN ?= spare_*
 CHECKS_SPARE_DEF ?= $(CHECKS_FINAL_DEF)
@@ -65,7 +68,7 @@ CHECKS_POWER_LIMITS = --ratio idle=$(CHECKS_POWER_IDLE_RATIO) partial=$(CHECKS_P
 CHECKS_VIEWS ?= build/views
 CHECKS_SIM_ENV = $(if $(SIM),SIM=$(SIM))
 
-CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift spares power views
+CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift hold-buffers spares power views
 CHECKS_RUN = $(CHECKS_PYTHON) -B checks
 
 .PHONY: checks-all checks-selftest check-views-fault check-power-breakdown $(addprefix check-,$(CHECKS_NAMES))
@@ -95,6 +98,9 @@ check-clock-tree:
 check-four-state:
 	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/four_state.py --rtl $(CHECKS_RTL) --simulate tools/simulate \
 	    --out $(CHECKS_BUILD)/four_state
+
+check-hold-buffers:
+	$(CHECKS_RUN)/hold_buffers.py --netlist $(CHECKS_HOLD_NETLIST) --lib $(CHECKS_LIBS) --max $(CHECKS_HOLD_MAX) --require
 
 check-scan-shift:
 	$(CHECKS_RUN)/scan_shift.py --netlist $(CHECKS_SCAN_NETLIST) --lib $(CHECKS_LIBS) \

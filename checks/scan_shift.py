@@ -47,6 +47,98 @@ def shift_behaviour(cell):
     return behaviour
 
 
+def latch_behaviour(cell):
+    """Data pin, clock pin, the clock pin's level that opens it and {output pin: whether it inverts D} of a latch."""
+    latch = cell["latch"]
+    match = re.fullmatch(r"\(?\s*(!?)\s*(\w+)\s*\)?", latch.get("enable", "").strip())
+    data = latch.get("data_in", "").strip()
+    if not match or data not in cell["pins"] or match.group(2) not in cell["pins"]:
+        readers.fail(f"{cell['name']}: latch enable '{latch.get('enable')}' or data '{data}' is not a single pin")
+    state, complement = latch["names"][:2]
+    outputs = {}
+    for output in readers.output_pins(cell):
+        function = cell["pins"][output]["function"].replace(" ", "").strip("()")
+        if function not in (state, complement):
+            readers.fail(f"{cell['name']}: {output} is neither the latch state nor its complement")
+        outputs[output] = function == complement
+    return {"data": data, "clock": match.group(2), "open_level": 0 if match.group(1) else 1, "outputs": outputs}
+
+
+def clock_source(netlist, cells, pins_of, net):
+    """(clock port, inversions) behind a clock net, through buffers, inverters and clock gates; None if another
+    cell or no single driver stands in the way."""
+    inversions = 0
+    for _ in range(1000):
+        drivers = netlist.drivers.get(netlist.find(net), [])
+        if len(drivers) != 1:
+            return None
+        instance, pin = drivers[0]
+        if instance == "port":
+            return pin, inversions
+        cell = cells[instance]
+        if cell is None:
+            return None
+        kind = readers.buffer_kind(cell)
+        if kind:
+            through = readers.input_pins(cell)[0]
+            inversions ^= kind == "inverter"
+        elif cell["icg"]:
+            clocks = [name for name, info in cell["pins"].items() if info["direction"] == "input" and info["clock"]]
+            if len(clocks) != 1:
+                return None
+            through = clocks[0]
+        else:
+            return None
+        net = pins_of[instance][through][0]
+    return None
+
+
+def element_clock(netlist, cells, pins_of, instance, clock_pin, active_level):
+    """(clock port, the port's level at which the element acts), or None where the clock can't be traced."""
+    nets = pins_of[instance].get(clock_pin)
+    if not nets:
+        return None
+    source = clock_source(netlist, cells, pins_of, nets[0])
+    if source is None:
+        return None
+    port, inversions = source
+    return port, active_level ^ inversions
+
+
+def crossing_problems(chain, steps):
+    """Misses where a chain changes clock. steps lists ("flop", name, (port, edge level)) and ("latch", name,
+    (port, open level)) in shift order; a flop acts on the edge to the given level."""
+    problems = []
+    previous = None
+    latches = []
+    for kind, name, clock in steps:
+        if kind == "latch":
+            latches.append((name, clock))
+            continue
+        if clock is None:
+            problems.append(f"chain {chain}: the clock of {name} can't be traced to a port")
+        elif previous is not None and previous[1] is not None:
+            launch_name, launch_clock = previous
+            if not latches and clock[0] != launch_clock[0]:
+                problems.append(f"chain {chain}: {launch_name} on {launch_clock[0]} feeds {name} on {clock[0]} "
+                                f"with no lockup latch between")
+            for latch_name, latch_clock in latches:
+                if latch_clock is None:
+                    problems.append(f"chain {chain}: the clock of latch {latch_name} can't be traced to a port")
+                elif latch_clock[0] != launch_clock[0]:
+                    problems.append(f"chain {chain}: latch {latch_name} is clocked by {latch_clock[0]}, not by "
+                                    f"{launch_clock[0]} of {launch_name} before it")
+                elif latch_clock[1] == launch_clock[1]:
+                    problems.append(f"chain {chain}: latch {latch_name} is open while {latch_clock[0]} is "
+                                    f"{'high' if latch_clock[1] else 'low'}, so it passes the bit that "
+                                    f"{launch_name} launches")
+            if len(latches) > 1:
+                problems.append(f"chain {chain}: {len(latches)} latches between {launch_name} and {name}")
+        previous = (name, clock)
+        latches = []
+    return problems
+
+
 def trace_chains(netlist, liberty, chains, prefix_in, prefix_out):
     cells = {name: liberty.get(cell) for name, cell, _ in netlist.instances}
     masters = {name: cell for name, cell, _ in netlist.instances}
@@ -59,6 +151,13 @@ def trace_chains(netlist, liberty, chains, prefix_in, prefix_out):
                 behaviours[cell["name"]] = shift_behaviour(cell)
             if behaviours[cell["name"]] is not None:
                 scan_cells[name] = behaviours[cell["name"]]
+    latch_kinds = {}
+    latches = {}
+    for name, cell in cells.items():
+        if cell is not None and cell["latch"]:
+            if cell["name"] not in latch_kinds:
+                latch_kinds[cell["name"]] = latch_behaviour(cell)
+            latches[name] = latch_kinds[cell["name"]]
 
     def reach(net):
         """Chain inputs and scan outputs reached from a net through buffers and inverters."""
@@ -79,6 +178,8 @@ def trace_chains(netlist, liberty, chains, prefix_in, prefix_out):
                 cell = cells[instance]
                 if instance in scan_cells and pin == "SI":
                     found.append((instance, pin, inverted))
+                elif instance in latches and pin == latches[instance]["data"]:
+                    found.append((instance, pin, inverted))
                 elif cell is not None and readers.buffer_kind(cell):
                     output = readers.output_pins(cell)[0]
                     flip = 1 if readers.buffer_kind(cell) == "inverter" else 0
@@ -91,6 +192,7 @@ def trace_chains(netlist, liberty, chains, prefix_in, prefix_out):
         start = f"{prefix_in}[{chain}]"
         expected_end = f"{prefix_out}[{chain}]"
         members = []
+        steps = []
         inversions = 0
         hits = reach(start)
         problem = None
@@ -109,20 +211,31 @@ def trace_chains(netlist, liberty, chains, prefix_in, prefix_out):
                 problem = f"{instance} is reached twice"
                 break
             used.add(instance)
-            members.append(instance)
-            outputs = [output for output in scan_cells[instance] if pins_of[instance].get(output)]
+            if instance in latches:
+                behaviour = latches[instance]
+                steps.append(("latch", instance, element_clock(netlist, cells, pins_of, instance, behaviour["clock"],
+                                                               behaviour["open_level"])))
+                inverts = behaviour["outputs"]
+            else:
+                members.append(instance)
+                active, clock = cell_models.edge(cells[instance]["ff"]["clocked_on"], masters[instance])
+                steps.append(("flop", instance, element_clock(netlist, cells, pins_of, instance, clock,
+                                                              1 if active == "posedge" else 0)))
+                inverts = scan_cells[instance]
+            outputs = [output for output in inverts if pins_of[instance].get(output)]
             onward = []
             for output in outputs:
                 found = reach(pins_of[instance][output][0])
-                onward += [(a, b, c + (1 if scan_cells[instance][output] else 0)) for a, b, c in found]
+                onward += [(a, b, c + (1 if inverts[output] else 0)) for a, b, c in found]
             hits = onward
         results.append({"chain": chain, "members": members, "inversions": inversions, "problem": problem,
-                        "cells": sorted({masters[name] for name in members})})
+                        "cells": sorted({masters[name] for name in members}), "steps": steps,
+                        "crossings": crossing_problems(chain, steps) if problem is None else []})
     unchained = [name for name, cell in cells.items() if cell is not None and cell["ff"] and name not in used]
     return results, unchained
 
 
-def testbench(netlist, top, chains, lengths, total, clocks, period, hold):
+def testbench(netlist, top, chains, lengths, total, clocks, period, skew, hold):
     lines = ["`timescale 1ps/1ps", "module scan_shift_tb;"]
     connections = []
     for port, (direction, bits) in netlist.ports.items():
@@ -132,6 +245,7 @@ def testbench(netlist, top, chains, lengths, total, clocks, period, hold):
         connections.append(f".{port}({port})")
     lines.append(f"  {top} dut ({', '.join(connections)});")
     lines.append("  integer cycle;")
+    lines.append("  integer order;")
     lines.append(f"  integer lengths [0:{chains - 1}];")
     lines.append("  function automatic stream(input integer length, input integer index);")
     lines.append("    if (index < length) stream = (index >> 1) & 1;")
@@ -148,17 +262,29 @@ def testbench(netlist, top, chains, lengths, total, clocks, period, hold):
         value = hold.get(port, "0")
         lines.append(f"    {port} = {value};")
     lines.append("    cycle = 0;")
+    # the clocks rise skew apart, each first for two cycles in turn. The stream changes every other cycle, so
+    # with a turn of one cycle a race could fall only where the bit stays the same and go unseen
+    spread = skew * (len(clocks) - 1)
+
+    def edges(level):
+        lines.append("      if (order == 0) begin")
+        for sequence in (clocks, clocks[::-1]):
+            lines.extend(f"        {clock} = {level};" + (f" #{skew};" if index < len(sequence) - 1 else "")
+                         for index, clock in enumerate(sequence))
+            lines.append("      end else begin" if sequence is clocks else "      end")
+
     lines.append(f"    repeat ({total}) begin")
-    lines.append(f"      #{period // 4};")
     for chain in range(chains):
         lines.append(f"      scan_in[{chain}] = stream(lengths[{chain}], cycle);")
+    lines.append("      order = (cycle >> 1) % 2;")
     lines.append(f"      #{period // 4};")
-    lines.append(f"      {' '.join(f'{clock} = 1;' for clock in clocks)}")
+    edges(1)
     lines.append("      cycle = cycle + 1;")
-    lines.append(f"      #{period // 4};")
+    lines.append(f"      #{period // 4 - spread};")
     lines.append('      $display("OUT %0d %b", cycle, scan_out);')
-    lines.append(f"      #{period - 3 * (period // 4)};")
-    lines.append(f"      {' '.join(f'{clock} = 0;' for clock in clocks)}")
+    lines.append(f"      #{period // 4};")
+    edges(0)
+    lines.append(f"      #{period - 3 * (period // 4) - spread};")
     lines.append("    end")
     lines.append('    $display("DONE");')
     lines.append("    $finish;")
@@ -184,6 +310,8 @@ def check(args):
     physical = {cell for cell in missing if cell_models.PHYSICAL.match(cell)}
     if missing - physical - set(args.macro_models_for):
         readers.fail(f"cells without Liberty: {sorted(missing - physical - set(args.macro_models_for))}")
+    if not 0 <= args.skew_ps * (len(args.clock) - 1) < args.period_ps // 4:
+        readers.fail(f"a skew of {args.skew_ps} ps between {len(args.clock)} clocks does not fit a quarter period")
     for port in (args.scan_in, args.scan_out, args.scan_enable):
         if port not in netlist.ports:
             readers.fail(f"the netlist has no port {port}")
@@ -192,6 +320,7 @@ def check(args):
         readers.fail(f"{args.chains} chains expected, the netlist has {chains} scan inputs")
 
     results, unchained = trace_chains(netlist, liberty, chains, args.scan_in, args.scan_out)
+    masters_of = {name: cell for name, cell, _ in netlist.instances}
     problems = []
     print(f"netlist           {args.netlist}")
     print(f"chains            {chains}")
@@ -199,11 +328,23 @@ def check(args):
         parity = result["inversions"] % 2
         print(f"  chain {result['chain']}: {len(result['members'])} cells, {result['inversions']} inversions "
               f"({'inverting' if parity else 'not inverting'}), {len(result['cells'])} kinds of scan cell")
+        runs = []
+        for kind, name, clock in result["steps"]:
+            label = clock[0] if clock else "untraced clock"
+            if kind == "latch":
+                runs.append([f"latch {name} ({masters_of[name]}) on {label}, open while it is "
+                             f"{'high' if clock and clock[1] else 'low'}", 0])
+            elif runs and runs[-1][0] == label:
+                runs[-1][1] += 1
+            else:
+                runs.append([label, 1])
+        print("    " + ", ".join(text if count == 0 else f"{count} on {text}" for text, count in runs))
         if result["problem"]:
             problems.append(f"chain {result['chain']}: {result['problem']}")
         elif not result["members"]:
             problems.append(f"chain {result['chain']} holds no cell")
-    if problems:
+        problems += result["crossings"]
+    if any(result["problem"] or not result["members"] for result in results):
         for problem in problems:
             print(f"miss: {problem}")
         return readers.verdict("scan_shift", False, "chains could not be traced, so nothing was simulated")
@@ -230,7 +371,8 @@ def check(args):
     hold = dict(item.split("=") for item in args.hold)
     hold.setdefault(args.scan_enable, "1")
     with open(bench, "w") as handle:
-        handle.write(testbench(netlist, netlist.top.name, chains, lengths, total, args.clock, args.period_ps, hold))
+        handle.write(testbench(netlist, netlist.top.name, chains, lengths, total, args.clock, args.period_ps,
+                               args.skew_ps, hold))
     image = os.path.join(args.out, "scan_shift.vvp")
     sources = [bench, models] + [readers.need_file(path, "macro model") for path in args.macro_model] + [args.netlist]
     compile_command = [args.iverilog, "-g2012", "-o", image, "-s", "scan_shift_tb"] + sources
@@ -289,6 +431,8 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--clock", nargs="+", default=["core_clk", "cfg_clk"])
     parser.add_argument("--period-ps", type=int, default=10000)
+    parser.add_argument("--skew-ps", type=int, default=1250,
+                        help="time between the clocks' edges, each clock first in turn; under a quarter period")
     parser.add_argument("--hold", nargs="*", default=["core_rst_n=1", "cfg_rst_n=1", "test_mode=1"],
                         help="input=value held through the shift; other inputs are 0")
     parser.add_argument("--macro-model", nargs="*", default=["sim/fakeram7_256x256.sv"])

@@ -61,17 +61,16 @@ set_output_delay {*}$cfg_outside -max 940 $axil_outputs
 set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 
 # scan ports
-# the tester samples the chains only in shift, so here they get a fifth of the period to stay timed
+# the tester samples the chains only in shift, so here they get a fifth of the period to stay timed. Chain 7
+# starts on cfg_clk and ends on core_clk, so its input belongs to cfg_clk and its output to core_clk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_scan_out [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max 189 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 189 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$cfg_outside -max 189 [get_ports {scan_in[7]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cfg_outside -max 189 [get_ports {scan_out[7]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[7]}]
 
 # resets
 # the input delay only makes the synchronizers' first stages endpoints of the timer, and the bound below sets the budget

@@ -32,7 +32,8 @@ set core_inputs [get_ports {point_valid point_data[*] point_first point_last res
                             grid_tvalid grid_tdata[*] grid_tlast test_mode
                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {point_ready result_valid result_data[*] grid_tready
-                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                             scan_out[7]}]
 set_input_delay {*}$core_outside -max 2500 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 2500 $core_outputs
@@ -42,7 +43,7 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 set cfg_inputs [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*]
                            axil_bready axil_arvalid axil_araddr[*] axil_rready scan_in[7]}]
 set cfg_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready
-                            axil_rvalid axil_rdata[*] axil_rresp[*] irq scan_out[7]}]
+                            axil_rvalid axil_rdata[*] axil_rresp[*] irq}]
 set_input_delay {*}$cfg_outside -max 2500 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 2500 $cfg_outputs

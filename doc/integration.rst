@@ -145,12 +145,15 @@ in the functional mode, with no clock latency counted.
 Test
 ----
 
-scan_en shifts eight chains: scan_in[0] to scan_in[6] through chains of 1,149
-or 1,150 flops on core_clk to scan_out[0] to scan_out[6], and scan_in[7] through
-101 flops on cfg_clk to scan_out[7]. Shift runs at 100 MHz on both clocks, as
+scan_en shifts eight chains of 1,018 or 1,019 flops from scan_in[n] to
+scan_out[n]. Chains 0 to 6 hold core_clk flops. Chain 7 holds the 101 cfg_clk
+flops and then 917 core_clk flops, with a lockup latch on cfg_clk between them
+that adds no shift cycle, so scan_in[7] is timed against cfg_clk and every
+scan_out against core_clk. Shift runs at 100 MHz on both clocks, as
 the shift SDC states. The chains are stitched by placement, so their order
 follows the layout and the clock tree and is written into the routed netlist. The kit's scan flop
-has only an inverted output, so chains 0, 3 and 7 invert from input to output
+has only an inverted output, so chains 1, 2, 3, 5 and 6, which hold an odd
+number of flops, invert from input to output
 (``make check-scan-shift``). The four reset synchronizer flops are on no chain.
 test_mode bypasses the reset synchronizers for capture, and scan_en opens
 every clock gate, the SRAMs' included, so the SRAM contents are undefined after

@@ -44,8 +44,8 @@ axil_r*                        cfg_clk    rvalid, rready, rdata[31:0], rresp[1:0
 irq                out  1      cfg_clk    interrupt, level, from a register
 scan_en            in   1      both       scan shift enable, clock-gate test enable
 test_mode          in   1      both       bypasses the reset synchronizers
-scan_in            in   8      both       chains 0 to 6 in core_clk, chain 7 in cfg_clk
-scan_out           out  8      both       chain outputs
+scan_in            in   8      both       chain inputs; scan_in[7] in cfg_clk, the others in core_clk
+scan_out           out  8      both       chain outputs, all in core_clk
 =================  ===  =====  =========  ===============================================
 
 The AXI4-Lite port has no protection signals. In the functional mode scan_en
@@ -425,8 +425,10 @@ answered normally.
 Test ports
 ----------
 
-scan_en shifts the eight scan chains, seven in core_clk and one in cfg_clk, so
-that no chain crosses clocks, and enables every clock gate. test_mode bypasses
+scan_en shifts the eight scan chains and enables every clock gate. Chains 0 to
+6 hold core_clk flops. Chain 7 shifts the cfg_clk flops first and then
+core_clk flops, through a lockup latch on cfg_clk that is open while cfg_clk is
+low and adds no shift cycle. test_mode bypasses
 the reset synchronizers, so that the reset pins reach the logic directly during
 scan capture. The reset synchronizers are the only flops outside the chains.
 

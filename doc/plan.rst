@@ -464,16 +464,52 @@ The flops and buffers are about half of it.
 Test
 ----
 
-The block has full scan with eight chains. Chains 0 to 6 hold the core_clk
-flops and chain 7 the cfg_clk flops, so that no chain crosses clocks. The scan
-ports stand in the RTL with scan_out tied low. Flops are swapped for scan flops
-after the floorplan and stitched by placement order after global placement.
+The block has full scan with eight chains of equal length, so shift takes as
+many cycles as the mean chain holds flops. The 8,149 scan flops make five
+chains of 1,019 and three of 1,018 (run record R18). Chains 0 to 6 hold core_clk flops only.
+Chain 7 starts with the 101 cfg_clk flops and continues with core_clk flops,
+and a lockup latch stands between the two groups. The scan ports stand in the
+RTL with scan_out tied low. Flops are swapped for scan flops after the
+floorplan and stitched by placement order after global placement.
+
+The chains are cut from the placement as follows. The core_clk flops are
+sorted by x and cut into eight regions, one for each chain. The region into
+which the mean x of the cfg_clk flops falls goes to chain 7 and holds that many
+fewer flops, and the other regions take chains 0 to 6 from west to east.
+Within a region, and within the cfg_clk group, a chain runs up the west half
+and down the east half in strips of 10 um, so its ends stay near the scan pins
+on the south edge. Chain 7 runs from scan_in[7] through the cfg_clk group, the
+latch and its core_clk region to scan_out[7].
+
+The lockup latch (``scan_lockup_7``, DLLx1) is clocked by cfg_clk, the clock
+that launches into it, and is open while cfg_clk is low. Its D pin takes the
+last cfg_clk flop's output and its Q pin drives the scan input of the first
+core_clk flop. From a cfg_clk rising edge the latch still drives the old bit
+until the falling edge, so a core_clk flop that captures within half a period
+of that edge, earlier or later, takes the right bit, and the new bit has the
+second half of the period to arrive. In shift both clocks run at 10 ns, so the
+crossing keeps about 5 ns of hold and of setup at SS and at FF, whatever the
+skew between the cfg_clk tree and the core tree. In the functional mode the
+latch opens at 943 ps, on a core_clk rising edge, and its path to the scan
+input is a zero-cycle hold check between the two balanced trees, repaired as
+any scan input is. The latch adds no shift cycle. With scan_en low the scan
+inputs are not selected. The tester's clocks rest low, so the latch is open
+between capture and the first shift edge and the unload carries the captured
+bit of the last cfg_clk flop in its place. test_mode does not act on the latch.
+The sign-off's structure check lists it as the block's only latch.
+
+In both SDCs scan_in[7] belongs to cfg_clk, because a cfg_clk flop captures
+it, and scan_out[7] belongs to core_clk, because a core_clk flop launches it.
+The other scan ports belong to core_clk.
+
 A scan input whose flop hangs on another clock net than the flop before it
 needs hold buffers, because the derates part the two branches below their
 common point, and those buffers switch with the functional data. So after the
 clock tree each chain keeps its flops and ends, and every stretch of 64 flops
 is regrouped by the clock net at the flops, the groups in order of falling
-arrival. In 1.0 the chains carried 5,455 hold buffers (run record R09).
+arrival. The latch splits chain 7 in two, and each part is regrouped alone
+with its own ends, so the latch stays between the last cfg_clk flop and the
+first core_clk flop. In 1.0 the chains carried 5,455 hold buffers (run record R09).
 The reset synchronizers are the only flops left out. Shift runs at 100 MHz on
 both clocks with scan_en high, which also opens every clock gate, and
 test_mode bypasses the reset synchronizers during capture.

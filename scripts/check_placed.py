@@ -19,8 +19,13 @@ PIN_SIDES = [
 
 ROW_HEIGHT = 0.27
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+# chain 7 shifts its cfg_clk flops first and hands over to core_clk through a latch on cfg_clk, open while it is low
 CORE_CLOCK_CHAINS = range(0, 7)
-CONFIG_CLOCK_CHAINS = [7]
+CROSSING_CHAIN = 7
+CROSSING_CLOCKS = ["cfg_clk", "core_clk"]
+LOCKUP = re.compile(r"^DLLx")
+LATCH = re.compile(r"^D[HL]Lx")
+BALANCE_PCT = 2.0
 
 
 def read_text(path):
@@ -453,6 +458,8 @@ def check_scan(report, layout, lef, args):
                     stops.append(("PIN", pin))
                 elif master(instance).startswith("SDF") and pin == "SI":
                     stops.append((instance, pin))
+                elif LATCH.match(master(instance)) and pin == "D":
+                    stops.append((instance, pin))
                 elif is_repeater(instance):
                     outputs = [name for name, direction in lef.pins[master(instance)].items() if direction == "OUTPUT"]
                     for output in outputs:
@@ -469,11 +476,13 @@ def check_scan(report, layout, lef, args):
 
     on_chain = set()
     chains_found = 0
+    lengths = []
     for chain in range(args.chains):
         port = f"scan_in[{chain}]"
         net = pin_net.get(("PIN", port))
         length = 0
-        clocks = set()
+        runs = []
+        latches = []
         end = None
         trouble = None
         while net is not None and length <= len(scan_flops):
@@ -491,17 +500,35 @@ def check_scan(report, layout, lef, args):
                 trouble = f"{flop} is reached twice"
                 break
             on_chain.add(flop)
-            length += 1
-            clocks.add(clock_of(flop))
+            clock = clock_of(flop)
+            if LATCH.match(master(flop)):
+                latches.append((flop, master(flop), clock, length))
+            else:
+                length += 1
+                if not runs or runs[-1] != clock:
+                    runs.append(clock)
             output = next((pin for pin, direction in lef.pins[master(flop)].items() if direction == "OUTPUT"), None)
             net = pin_net.get((flop, output))
-        want = "core_clk" if chain in CORE_CLOCK_CHAINS else "cfg_clk"
-        good = trouble is None and end == f"scan_out[{chain}]" and length > 0 and clocks == {want}
+        lengths.append(length)
+        want = CROSSING_CLOCKS if chain == CROSSING_CHAIN else ["core_clk"]
+        if chain == CROSSING_CHAIN:
+            handover = (len(latches) == 1 and LOCKUP.match(latches[0][1]) is not None
+                        and latches[0][2] == CROSSING_CLOCKS[0])
+        else:
+            handover = not latches
+        good = (trouble is None and end == f"scan_out[{chain}]" and length > 0 and runs == want and handover)
         if good:
             chains_found += 1
         report.check(f"scan_chain {chain}", good,
-                     f"{length} flops, clocks {sorted(str(clock) for clock in clocks)} (wants {want}), ends at {end}"
-                     + (f"; {trouble}" if trouble else ""))
+                     f"{length} flops, clocks in order {[str(clock) for clock in runs]} (wants {want}), "
+                     f"latches {[f'{name} ({cell} on {clock})' for name, cell, clock, _ in latches]}"
+                     + (" (wants one DLL on cfg_clk)" if chain == CROSSING_CHAIN else "")
+                     + f", ends at {end}" + (f"; {trouble}" if trouble else ""))
+    mean = sum(lengths) / len(lengths) if lengths else 0.0
+    longest = max(lengths) if lengths else 0
+    report.check("scan_balance", mean > 0 and longest <= mean * (1 + BALANCE_PCT / 100),
+                 f"longest chain {longest} flops, mean {mean:.1f}, within {BALANCE_PCT}% of it up to "
+                 f"{mean * (1 + BALANCE_PCT / 100):.1f}")
     report.check("scan_chains", chains_found == args.chains, f"{chains_found} of {args.chains} chains stitched and clean")
     spares = {name for name in scan_flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare_pattern)}
     chained = scan_flops - spares
@@ -529,7 +556,8 @@ def check_scan(report, layout, lef, args):
 
     first_stages = {flop for flop in plain_flops if from_reset_port(flop) in args.resets}
     second_stages = {flop for flop in plain_flops if from_reset_port(flop) in first_stages}
-    others = plain_flops - first_stages - second_stages
+    # the lockup latches were checked on their chains above
+    others = plain_flops - first_stages - second_stages - {name for name in on_chain if LATCH.match(master(name))}
     report.check("scan_exempt", not others,
                  f"{len(first_stages) + len(second_stages)} reset synchronizer flops left out of scan, "
                  f"{len(others)} other plain flops" + (f", such as {sorted(others)[0]}" if others else ""))
@@ -574,10 +602,12 @@ def check_settings(report, args):
         if value:
             top = layer_top(value)
             report.check(f"setting {name}", top is not None and top <= 7, f"{' '.join(value)}, signals up to M7 only")
-    core, config = setting("core_chains"), setting("cfg_chain")
-    if core and config:
-        report.check("setting chains", int(core[0]) == len(CORE_CLOCK_CHAINS) and int(config[0]) in CONFIG_CLOCK_CHAINS,
-                     f"{core[0]} core_clk chains, cfg_clk chain {config[0]}")
+    chains, config, lockup = setting("scan_chains"), setting("cfg_chain"), setting("lockup_master")
+    if chains or config or lockup:
+        report.check("setting chains", bool(chains and config and lockup) and int(chains[0]) == args.chains
+                     and int(config[0]) == CROSSING_CHAIN and LOCKUP.match(lockup[0]) is not None,
+                     f"{chains[0] if chains else 'no'} chains, cfg_clk chain {config[0] if config else 'not set'}, "
+                     f"lockup latch {lockup[0] if lockup else 'not set'}")
 
 
 def main():

@@ -75,6 +75,77 @@ def chains_crossed(text):
     return swapped
 
 
+def lockup_name(text):
+    match = re.search(r"^\s*- (\S+) DLLx\w+", text, re.M)
+    if not match:
+        raise LookupError("no lockup latch placed")
+    return match.group(1)
+
+
+def lockup_on_high_phase(text):
+    match = re.search(r"^(\s*- \S+ )DLL(x\w+)", text, re.M)
+    if not match:
+        raise LookupError("no lockup latch placed")
+    return text[:match.start()] + match.group(1) + "DHL" + match.group(2) + text[match.end():]
+
+
+def lockup_bypassed(text):
+    """The latch's load moves onto the net at its D pin, and the latch is left on neither net."""
+    name = re.escape(lockup_name(text))
+    nets = text.index("\nNETS ")
+    entry = re.compile(r"^\s*- \S+((?:\s*\( \S+ \S+ \))+)", re.M)
+    data = output = None
+    for match in entry.finditer(text, nets):
+        if re.search(r"\( " + name + r" D \)", match.group(1)):
+            data = match
+        if re.search(r"\( " + name + r" Q \)", match.group(1)):
+            output = match
+    if data is None or output is None:
+        raise LookupError("the lockup latch's nets were not found")
+    loads = [pin for pin in re.findall(r"\( \S+ \S+ \)", output.group(1)) if not re.match(r"\( " + name + " ", pin)]
+    pins = [pin for pin in re.findall(r"\( \S+ \S+ \)", data.group(1)) if not re.match(r"\( " + name + " ", pin)]
+    changes = sorted([(data.start(1), data.end(1), " " + " ".join(pins + loads)),
+                      (output.start(1), output.end(1), f" ( {lockup_name(text)} Q )")], reverse=True)
+    for start, end, replacement in changes:
+        text = text[:start] + replacement + text[end:]
+    return text
+
+
+def chain_cut_short(text, chain=3, kept=100):
+    """scan_out[chain] moves to the output of the chain's flop number kept, so the chains lose their balance."""
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")],
+                              re.M))
+    nets = text.index("\nNETS ")
+    entries = list(re.compile(r"^\s*- \S+((?:\s*\( \S+ \S+ \))+)", re.M).finditer(text, nets))
+    pins = [re.findall(r"\( (\S+) (\S+) \)", entry.group(1)) for entry in entries]
+    where = {(instance.replace("\\", ""), pin.replace("\\", "")): index
+             for index, found in enumerate(pins) for instance, pin in found}
+    net = where.get(("PIN", f"scan_in[{chain}]"))
+    end = where.get(("PIN", f"scan_out[{chain}]"))
+    count = 0
+    seen = set()
+    while net is not None and net not in seen and count < kept:
+        seen.add(net)
+        following = None
+        for instance, pin in pins[net]:
+            name = instance.replace("\\", "")
+            master = masters.get(instance, "")
+            if master.startswith("SDF") and pin == "SI":
+                count += 1
+                following = where.get((name, "QN"))
+            elif re.match(r"(BUF|INV)", master) and pin == "A":
+                following = where.get((name, "Y"))
+        net = following
+    if net is None or end is None or count < kept:
+        raise LookupError(f"chain {chain} could not be followed for {kept} flops")
+    port = re.compile(r"\s*\( PIN scan_out\\?\[" + str(chain) + r"\\?\] \)")
+    changes = sorted([(entries[end].start(1), entries[end].end(1), port.sub("", entries[end].group(1))),
+                      (entries[net].end(1), entries[net].end(1), f" ( PIN scan_out[{chain}] )")], reverse=True)
+    for start, stop, replacement in changes:
+        text = text[:start] + replacement + text[stop:]
+    return text
+
+
 def spare_patterns(command):
     if "--spare-pattern" not in command:
         return []
@@ -118,6 +189,9 @@ FAULTS = [
     ("cell inside a macro halo", cell_in_halo, "macro_halo"),
     ("die widened to 2.1:1", wider_die, "aspect"),
     ("core and cfg chains crossed", chains_crossed, "scan_chain 0"),
+    ("lockup latch open while its clock is high", lockup_on_high_phase, "scan_chain 7"),
+    ("lockup latch bypassed", lockup_bypassed, "scan_chain 7"),
+    ("chain 3 cut after 100 flops", chain_cut_short, "scan_balance"),
 ]
 
 # faults that depend on the spare flops' name patterns in the command

@@ -64,3 +64,8 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each res
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "registers are 32-bit words and the two low address bits are ignored, as the interface specification states"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "the lockup latch of scan chain 7: open while cfg_clk is low, it holds the bit of the last cfg_clk flop for half a shift period, so the core_clk flop after it takes the old bit whatever the skew between the two trees"

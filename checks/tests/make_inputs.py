@@ -9,6 +9,7 @@ SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 GATE = "ICGx4_ASAP7_75t_L"
 BUFFER = "BUFx2_ASAP7_75t_L"
 INVERTER = "INVx1_ASAP7_75t_L"
+LOCKUP = "DLLx1_ASAP7_75t_L"
 
 
 def module(name, ports, declarations, body):
@@ -40,13 +41,25 @@ def vt_netlist(slvt):
 
 
 def scan_netlist(broken):
-    """Eight chains, chain i with i + 2 scan flops and an inverter in every third; chain 7 on cfg_clk."""
+    """Eight chains, chain i with i + 2 scan flops and an inverter in every third. Chain 7 starts with three
+    cfg_clk flops (four where the latch is left out at the other parity) and hands over to its core_clk flops
+    through a latch on cfg_clk, open while it is low."""
     body = [f"{GATE} core_gate (.CLK(core_clk), .ENA(tie_low), .SE(scan_en), .GCLK(core_gated));",
             "TIELOx1_ASAP7_75t_L tie (.L(tie_low));"]
+    handover = 4 if broken == "no latch, fourth" else 3
     for chain in range(8):
-        clock = "cfg_clk" if chain == 7 else ("core_gated" if chain % 2 else "core_clk")
         previous = f"scan_in[{chain}]"
         for position in range(chain + 2):
+            if chain == 7 and position == handover and not (broken or "").startswith("no latch"):
+                master, clock = {"latch high": ("DHLx1_ASAP7_75t_L", "cfg_clk"),
+                                 "latch on core": ("DLLx1_ASAP7_75t_L", "core_clk")}.get(broken,
+                                                                                        (LOCKUP, "cfg_clk"))
+                body.append(f"{master} lockup (.CLK({clock}), .D({previous}), .Q(lockup_q));")
+                previous = "lockup_q"
+            if chain == 7:
+                clock = "cfg_clk" if position < handover else "core_clk"
+            else:
+                clock = "core_gated" if chain % 2 else "core_clk"
             enable = "tie_low" if broken == "enable" and chain == 3 and position == 2 else "scan_en"
             scan_input = "tie_low" if broken == "cut" and chain == 5 and position == 1 else previous
             name = f"c{chain}_q{position}"
@@ -59,7 +72,25 @@ def scan_netlist(broken):
         body.append(f"{BUFFER} out_{chain} (.A({previous}), .Y(scan_out[{chain}]));")
     return module("scan_example", ["core_clk", "cfg_clk", "scan_en", "test_mode", "data", "scan_in", "scan_out"],
                   ["input core_clk, cfg_clk, scan_en, test_mode;", "input [7:0] data;", "input [7:0] scan_in;",
-                   "output [7:0] scan_out;", "wire tie_low, core_gated;"], body)
+                   "output [7:0] scan_out;", "wire tie_low, core_gated, lockup_q;"], body)
+
+
+def hold_netlist():
+    """Hold buffers on each kind of path: two in a row to a scan input, one to an SRAM pin, one from an input port to
+    a D pin, one from a register to a D pin, and a plain buffer that is not a hold buffer."""
+    body = [f"{SCAN_FLOP} launch (.CLK(clk), .D(data), .SE(scan_en), .SI(scan_in), .QN(launch_qn));",
+            f"{BUFFER} hold1 (.A(launch_qn), .Y(scan_a));",
+            f"{BUFFER} hold2 (.A(scan_a), .Y(scan_b));",
+            f"{SCAN_FLOP} capture (.CLK(clk), .D(port_b), .SE(scan_en), .SI(scan_b), .QN(capture_qn));",
+            f"{BUFFER} hold3 (.A(capture_qn), .Y(sram_enable));",
+            "fakeram7_256x256 sram (.clk(clk), .ce_in(sram_enable));",
+            f"{BUFFER} data_buffer (.A(data), .Y(port_a));",
+            f"{BUFFER} hold4 (.A(port_a), .Y(port_b));",
+            f"{BUFFER} hold5 (.A(launch_qn), .Y(inner));",
+            f"{SCAN_FLOP} other (.CLK(clk), .D(inner), .SE(scan_en), .SI(capture_qn), .QN(q));"]
+    return module("hold_example", ["clk", "data", "scan_en", "scan_in", "q"],
+                  ["input clk, data, scan_en, scan_in;", "output q;",
+                   "wire launch_qn, scan_a, scan_b, capture_qn, sram_enable, port_a, port_b, inner;"], body)
 
 
 def x_top():
@@ -251,6 +282,11 @@ def main():
         "scan_good.v": scan_netlist(None),
         "scan_enable_broken.v": scan_netlist("enable"),
         "scan_cut.v": scan_netlist("cut"),
+        "scan_no_latch.v": scan_netlist("no latch"),
+        "scan_no_latch_fourth.v": scan_netlist("no latch, fourth"),
+        "scan_latch_high.v": scan_netlist("latch high"),
+        "scan_latch_on_core.v": scan_netlist("latch on core"),
+        "hold_example.v": hold_netlist(),
         "x_top.sv": x_top(),
         "power_example.v": power_netlist(),
         "power_example_tb.sv": POWER_BENCH,

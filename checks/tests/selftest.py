@@ -45,6 +45,8 @@ def cases(args):
     good = [f"{work}/power_good", "--reuse", "--ratio", "idle=150", "partial=150"]
     scan = python + [os.path.join(CHECKS, "scan_shift.py")] + libraries
     utilization = python + [os.path.join(CHECKS, "utilization.py"), "--lef"] + args.lefs
+    hold = python + [os.path.join(CHECKS, "hold_buffers.py"), "--netlist", f"{inputs}/hold_example.v",
+                     "--require"] + libraries
     return [
         ("clock_gating good", python + [os.path.join(CHECKS, "clock_gating.py"), "--netlist",
                                         f"{inputs}/gating_good.v"] + libraries, True, None),
@@ -81,6 +83,25 @@ def cases(args):
          r"miss: chain 3: \d+ bits wrong"),
         ("scan_shift cut", scan + ["--netlist", f"{inputs}/scan_cut.v", "--out", f"{work}/scan_cut"], False,
          r"miss: chain 5: after 1 cells"),
+        ("scan_shift no latch", scan + ["--netlist", f"{inputs}/scan_no_latch.v", "--out", f"{work}/scan_no_latch"],
+         False, r"miss: chain 7: c7_q2 on cfg_clk feeds c7_q3 on core_clk with no lockup latch.*"
+                r"miss: chain 7: \d+ bits wrong"),
+        ("scan_shift no latch, fourth", scan + ["--netlist", f"{inputs}/scan_no_latch_fourth.v",
+                                                "--out", f"{work}/scan_no_latch_fourth"], False,
+         r"miss: chain 7: c7_q3 on cfg_clk feeds c7_q4 on core_clk with no lockup latch.*"
+         r"miss: chain 7: \d+ bits wrong"),
+        ("scan_shift latch high", scan + ["--netlist", f"{inputs}/scan_latch_high.v",
+                                          "--out", f"{work}/scan_latch_high"], False,
+         r"miss: chain 7: latch lockup is open while cfg_clk is high.*miss: chain 7: \d+ bits wrong"),
+        ("scan_shift latch on core", scan + ["--netlist", f"{inputs}/scan_latch_on_core.v",
+                                             "--out", f"{work}/scan_latch_on_core"], False,
+         r"miss: chain 7: latch lockup is clocked by core_clk, not by cfg_clk.*miss: chain 7: \d+ bits wrong"),
+        ("hold_buffers good", hold + ["--max", "5"], True, None),
+        ("hold_buffers over", hold + ["--max", "4"], False,
+         r"scan-in connection\s+2\n.*SRAM input pin\s+1\n.*from an input port\s+1\n.*other\s+1\n"
+         r".*miss: 5 hold buffers, over 4"),
+        ("hold_buffers none", hold[:4] + [f"{inputs}/scan_good.v", "--require"] + libraries, False,
+         r"no cell named like"),
         ("power good", power + ["--ratio", "idle=150", "partial=150", "--block-limit", "workload=100", "idle=100",
                                 "partial=100", "--cell-limit", "workload=100", "--table",
                                 f"{work}/power_good_table.rst", "--out", f"{work}/power_good"], True, None),

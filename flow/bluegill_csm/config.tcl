@@ -69,8 +69,10 @@ set tap_distance 25
 set reset_sync_registers {\.(meta|sync)_q\M}
 set scan_plain {^DFFHQNx(\d)_ASAP7_75t_(S?L)$}
 set scan_twin {SDFHx\1_ASAP7_75t_\2}
-set core_chains 7
+set scan_chains 8
+# chain 7 starts with the cfg_clk flops, and a latch on cfg_clk, open while it is low, hands over to core_clk
 set cfg_chain 7
+set lockup_master DLLx1_ASAP7_75t_L
 set chain_strip 10.0
 # chains are regrouped by clock net after the tree, in stretches of this many flops
 set chain_window 64

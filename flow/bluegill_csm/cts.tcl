@@ -188,54 +188,67 @@ report_clock_tree $report_dir/4_cts.clock
 # below their common point, and the buffers switch with the functional data on the flop's output. Each
 # chain keeps its flops and both ends, and every stretch of chain_window flops in placement order is
 # regrouped by the clock net at the flops, with the groups in order of falling arrival, so that the
-# scan input mostly sees the same clock as the flop before it and otherwise an earlier one
+# scan input mostly sees the same clock as the flop before it and otherwise an earlier one. A lockup
+# latch splits its chain, and each side is regrouped alone with its ends kept, so the latch stays
+# between the last cfg_clk flop and the first core_clk flop
 set listing [open $report_dir/4_cts.scan_chains.txt w]
 foreach port [lsort -dictionary [lmap bterm [$block getBTerms] { expr {[string match {scan_in*} [$bterm getName]] ? [$bterm getName] : [continue]} }]] {
     regexp {\[(\d+)\]} $port -> index
-    set flops [chain_members $block $index]
+    set members [chain_members $block $index]
+    set lockups [lmap inst $members { expr {[is_lockup $inst] ? $inst : [continue]} }]
     set arrival {}
     set branch {}
-    foreach inst $flops {
+    foreach inst $members {
         dict set arrival $inst [pin_arrival [get_pins "[$inst getName]/CLK"] fast]
         dict set branch $inst [[[$inst findITerm CLK] getNet] getName]
     }
-    set order [list [lindex $flops 0]]
-    set inner [lrange $flops 1 end-1]
-    for {set start 0} {$start < [llength $inner]} {incr start $chain_window} {
-        set stretch [lrange $inner $start [expr {$start + $chain_window - 1}]]
-        set groups {}
-        foreach inst $stretch {
-            dict lappend groups [dict get $branch $inst] $inst
-        }
-        set ranked {}
-        dict for {net members} $groups {
-            set sum 0.0
-            foreach inst $members {
-                set sum [expr {$sum + [dict get $arrival $inst]}]
-            }
-            lappend ranked [list $net [expr {$sum / [llength $members]}]]
-        }
-        foreach group [lsort -real -decreasing -index 1 $ranked] {
-            lappend order {*}[dict get $groups [lindex $group 0]]
-        }
-    }
-    lappend order [lindex $flops end]
+    set listed {}
     set joins_before 0
     set joins_after 0
-    foreach list [list $flops $order] name {joins_before joins_after} {
-        set last {}
-        foreach inst $list {
-            set net [dict get $branch $inst]
-            if {$last ne {} && $net ne $last} {
-                incr $name
+    foreach flops [chain_segments $members] lockup [concat $lockups [list {}]] {
+        set order [list [lindex $flops 0]]
+        set inner [lrange $flops 1 end-1]
+        for {set start 0} {$start < [llength $inner]} {incr start $chain_window} {
+            set stretch [lrange $inner $start [expr {$start + $chain_window - 1}]]
+            set groups {}
+            foreach inst $stretch {
+                dict lappend groups [dict get $branch $inst] $inst
             }
-            set last $net
+            set ranked {}
+            dict for {net group_members} $groups {
+                set sum 0.0
+                foreach inst $group_members {
+                    set sum [expr {$sum + [dict get $arrival $inst]}]
+                }
+                lappend ranked [list $net [expr {$sum / [llength $group_members]}]]
+            }
+            foreach group [lsort -real -decreasing -index 1 $ranked] {
+                lappend order {*}[dict get $groups [lindex $group 0]]
+            }
+        }
+        if {[llength $flops] > 1} {
+            lappend order [lindex $flops end]
+        }
+        foreach list [list $flops $order] name {joins_before joins_after} {
+            set last {}
+            foreach inst $list {
+                set net [dict get $branch $inst]
+                if {$last ne {} && $net ne $last} {
+                    incr $name
+                }
+                set last $net
+            }
+        }
+        restitch_chain $block $order
+        lappend listed {*}$order
+        if {$lockup ne {}} {
+            lappend listed $lockup
         }
     }
-    restitch_chain $block $order
-    puts [format "scan chain %d: %d flops, %d steps between clock nets before the reorder, %d after" \
-        $index [llength $order] $joins_before $joins_after]
-    puts $listing "chain $index [llength $order] $port [lmap inst $order { $inst getName }] scan_out\[$index\]"
+    set count [expr {[llength $listed] - [llength $lockups]}]
+    puts [format "scan chain %d: %d flops, %d lockup latches, %d steps between clock nets before the reorder, %d after" \
+        $index $count [llength $lockups] $joins_before $joins_after]
+    puts $listing "chain $index $count $port [lmap inst $listed { $inst getName }] scan_out\[$index\]"
 }
 close $listing
 estimate_parasitics -placement

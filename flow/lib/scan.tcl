@@ -9,7 +9,7 @@ proc port_net {block name} {
 }
 
 proc output_net {block inst} {
-    set iterm [$inst findITerm QN]
+    set iterm [$inst getFirstOutput]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "[$inst getName]_scan"]
@@ -35,6 +35,11 @@ proc drop_unloaded {net} {
     }
 }
 
+# a latch on a chain, where the chain hands over between clocks
+proc is_lockup {inst} {
+    regexp {^D[HL]Lx} [[$inst getMaster] getName]
+}
+
 # scan inputs that a net reaches, through the buffers and inverter pairs that repair put on it
 proc scan_inputs_on {net} {
     set found {}
@@ -52,7 +57,8 @@ proc scan_inputs_on {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" || ($pin eq "D" && [is_lockup $inst])} {
                 lappend found $iterm
             } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                 set output [[$inst getFirstOutput] getNet]
@@ -65,7 +71,7 @@ proc scan_inputs_on {net} {
     return $found
 }
 
-# the flops of a chain in shift order, from its scan input port
+# the flops of a chain in shift order, from its scan input port, with any lockup latch in its place
 proc chain_members {block index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set flops {}
@@ -82,9 +88,25 @@ proc chain_members {block index} {
             error "chain $index loops at [$inst getName]"
         }
         lappend flops $inst
-        set net [[$inst findITerm QN] getNet]
+        set net [[$inst getFirstOutput] getNet]
     }
     return $flops
+}
+
+# the runs of flops between the lockup latches of a chain
+proc chain_segments {members} {
+    set segments {}
+    set segment {}
+    foreach inst $members {
+        if {[is_lockup $inst]} {
+            lappend segments $segment
+            set segment {}
+        } else {
+            lappend segment $inst
+        }
+    }
+    lappend segments $segment
+    return $segments
 }
 
 # connects each flop's scan input to the output of the flop before it; the first flop keeps its source
