@@ -32,7 +32,7 @@ LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1
     $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram7_256x256.lef
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
 
-.PHONY: all synth signoff early eqcheck checks checks-final bench ci model
+.PHONY: all synth signoff early eqcheck checks checks-final bench ci model prove-rotator-217 prove-search-340
 all: gds
 
 include tools/tools.mk
@@ -87,3 +87,19 @@ MODEL_TESTS := $(wildcard model/test_*.py)
 model:
 	@test -n "$(MODEL_TESTS)" || { echo "no model tests (model/test_*.py)"; exit 1; }
 	for test in $(MODEL_TESTS); do $(PYTHON) $$test || exit 1; done
+
+# mutants that the bench cannot catch, proved against the module alone; the first run of each target is
+# a mutant that does change an output, which must give a counterexample
+PROVE_MUTANT = $(PYTHON) scripts/prove_mutant.py --models sim/icg_models.sv --limit 1800
+ROTATOR_RTL := rtl/csm_clock_gate.sv rtl/csm_rotator.sv
+SEARCH_RTL := rtl/csm_clock_gate.sv rtl/csm_sorted_list.sv rtl/csm_search.sv
+
+prove-rotator-217:
+	$(PROVE_MUTANT) --top csm_rotator --rtl $(ROTATOR_RTL) --patch tests/mutants/csm_rotator_217_valid.patch \
+	    --expect different --depth 24 --work $(BUILD)/mutants/rotator_217_valid
+	$(PROVE_MUTANT) --top csm_rotator --rtl $(ROTATOR_RTL) --patch tests/mutants/csm_rotator_217.patch \
+	    --work $(BUILD)/mutants/rotator_217
+
+prove-search-340:
+	$(PROVE_MUTANT) --top csm_search --rtl $(SEARCH_RTL) --patch tests/mutants/csm_search_340.patch \
+	    --depth 60 --work $(BUILD)/mutants/search_340
