@@ -13,7 +13,14 @@ come from the review of release 1.2's change (the reset term in the SRAM clock
 gate's enable, added through spare cells), made the same way before the RTL
 and the layout were changed. The reviewer simulated the change on the RTL and
 timed the intended connection on the 1.1 layout, with wires estimated from
-placement.
+placement. Findings K1 to K8 come from the review of release 1.3's scan
+chains (eight balanced chains, chain 7 crossing from cfg_clk to core_clk
+through a lockup latch), given the statement of work, the plan and the change
+before it went into the flow. The reviewer worked shift across the crossing at
+SS and FF, the capture cycle, test_mode with both resets held and the first
+shift after a functional reset through the change, simulated capture and
+unload on a small netlist with a good, a missing and two wrong latches, and
+ran the changed checks on the 1.2 layout.
 
 Bench runs are named by their plusarg, and all twelve pass on the RTL in the
 sign-off's bench check (run record R03). Model tests are functions of
@@ -291,3 +298,64 @@ sign-off's bench check (run record R03). Model tests are functions of
      - minor
      - The plan gives the slack measured on the changed layout.
      - setup and hold to the gates' enable pins through the spares (R15)
+   * - K1
+     - The change was written against the configuration of release 1.2's
+       metal-only change, whose ``[frozen]`` table keeps base layers and
+       placement; a new latch and re-cut chains cannot pass it.
+     - major
+     - The change went onto release 1.3's single configuration, which has no
+       ``[frozen]`` table, with the latch under ``[[allow]]``.
+     - ``signoff validate``; the whole sign-off of release 1.3 (R18)
+   * - K2
+     - The placed-design check counted the latch as a flop off the chains and
+       failed ``scan_exempt`` on a layout with the latch.
+     - minor
+     - A latch on a chain is not counted as a flop off the chains.
+     - ``make checks``, with a fault of a latch on no chain
+   * - K3
+     - The placed-design check did not hold where the latch stands: a latch
+       inside the cfg_clk group with the crossing left bare passed, and the
+       balance check was never seen failing.
+     - minor
+     - The latch must stand between the last cfg_clk flop and the first
+       core_clk flop of chain 7.
+     - ``make checks``, with faults of a latch moved into the cfg_clk group
+       and a chain 30 flops longer
+   * - K4
+     - No test left shift: the claim that capture and the first shift edge
+       lose or double no bit at the latch rested on reasoning.
+     - minor
+     - The project's shift check captures with one clock pulsed and unloads.
+     - ``make check-scan-shift`` and its self-tests with no latch, a latch of
+       the wrong phase and one on the wrong clock
+   * - K5
+     - The crossing needs cfg_clk undivided in shift, one pulse for every
+       core_clk pulse, rising edges within 4.9 ns and both clocks low between
+       capture and shift; none of this was written down, and the plan said
+       "whatever the skew". With cfg_clk at half rate chain 7 loses every
+       second cfg_clk bit.
+     - minor
+     - The plan, the interface specification and the integration notes state
+       the conditions and the 4.9 ns bound.
+     - plan, Test; integration notes, Test
+   * - K6
+     - The design note put the latch's clock pin on the last cfg_clk flop's
+       clock net; the flow puts it on the cfg_clk net from the port.
+     - minor
+     - The plan names the port net, ahead of any clock gate.
+     - plan, Test
+   * - K7
+     - No equivalence run covered the latch.
+     - minor
+     - None needed if the checks pass: in the functional mode the latch drives
+       only a deselected scan input.
+     - ``make eqcheck-place`` in CI; the sign-off's equiv, rtl and structure
+       checks (R18)
+   * - K8
+     - The plan said shift takes as many cycles as the mean chain holds, and
+       the integration notes fixed chain 7's split and the inverting chains,
+       which follow the placement.
+     - minor
+     - Shift takes 1,019 cycles, the longest chain; the split and the
+       inverting chains are read from the routed netlist's listing.
+     - plan, Test; integration notes, Test

@@ -146,15 +146,29 @@ Test
 ----
 
 scan_en shifts eight chains of 1,018 or 1,019 flops from scan_in[n] to
-scan_out[n]. Chains 0 to 6 hold core_clk flops. Chain 7 holds the 101 cfg_clk
-flops and then 917 core_clk flops, with a lockup latch on cfg_clk between them
-that adds no shift cycle, so scan_in[7] is timed against cfg_clk and every
-scan_out against core_clk. Shift runs at 100 MHz on both clocks, as
-the shift SDC states. The chains are stitched by placement, so their order
-follows the layout and the clock tree and is written into the routed netlist. The kit's scan flop
-has only an inverted output, so chains 1, 2, 3, 5 and 6, which hold an odd
-number of flops, invert from input to output
-(``make check-scan-shift``). The four reset synchronizer flops are on no chain.
+scan_out[n], so a load or unload takes 1,019 shift cycles. Chains 0 to 6 hold
+core_clk flops. Chain 7 holds the 101 cfg_clk flops and then core_clk flops
+(917 in the released layout), with a lockup latch on cfg_clk between them that
+adds no shift cycle, so scan_in[7] is timed against cfg_clk and every scan_out
+against core_clk. The chains are stitched by placement, so their order follows
+the layout and the clock tree and is written into the routed netlist, latch
+included (``scan_lockup_7``, a transparent element for pattern generation). The
+kit's scan flop has only an inverted output, so a chain with an odd number of
+flops inverts from input to output. The chain lengths and which chains invert
+are those of the routed netlist (``make check-scan-shift`` prints them).
+
+Chain 7 sets four conditions on the tester's clocks:
+
+* cfg_clk runs undivided in shift, at 100 MHz like core_clk, with one pulse for
+  every core_clk pulse; at half rate chain 7 would lose every second cfg_clk bit.
+* The rising edges of the two clocks at the pins stay within 4.9 ns of each
+  other (the cfg_clk high time less the latch delay and the scan input's setup).
+* Both clocks rest low between capture and the first shift edge, so that the
+  latch is open and passes the captured bit of the last cfg_clk flop.
+* Capture may pulse either clock or both.
+
+The latch's clock pin hangs on the cfg_clk tree from the port, behind no clock
+gate. The four reset synchronizer flops are on no chain.
 test_mode bypasses the reset synchronizers for capture, and scan_en opens
 every clock gate, the SRAMs' included, so the SRAM contents are undefined after
 a scan test.

@@ -428,7 +428,9 @@ Test ports
 scan_en shifts the eight scan chains and enables every clock gate. Chains 0 to
 6 hold core_clk flops. Chain 7 shifts the cfg_clk flops first and then
 core_clk flops, through a lockup latch on cfg_clk that is open while cfg_clk is
-low and adds no shift cycle. test_mode bypasses
+low and adds no shift cycle. In shift both clocks run at 100 MHz with one
+cfg_clk pulse for every core_clk pulse, their rising edges within 4.9 ns of
+each other, and both rest low between capture and shift. test_mode bypasses
 the reset synchronizers, so that the reset pins reach the logic directly during
 scan capture. The reset synchronizers are the only flops outside the chains.
 

@@ -465,7 +465,7 @@ Test
 ----
 
 The block has full scan with eight chains of equal length, so shift takes as
-many cycles as the mean chain holds flops. The 8,149 scan flops make five
+many cycles as the longest chain holds flops, 1,019. The 8,149 scan flops make five
 chains of 1,019 and three of 1,018 (run record R18). Chains 0 to 6 hold core_clk flops only.
 Chain 7 starts with the 101 cfg_clk flops and continues with core_clk flops,
 and a lockup latch stands between the two groups. The scan ports stand in the
@@ -488,8 +488,12 @@ core_clk flop. From a cfg_clk rising edge the latch still drives the old bit
 until the falling edge, so a core_clk flop that captures within half a period
 of that edge, earlier or later, takes the right bit, and the new bit has the
 second half of the period to arrive. In shift both clocks run at 10 ns, so the
-crossing keeps about 5 ns of hold and of setup at SS and at FF, whatever the
-skew between the cfg_clk tree and the core tree. In the functional mode the
+crossing keeps about 5 ns of hold and of setup at SS and at FF for any skew
+between the two clocks of up to 4.9 ns (the cfg_clk high time less the latch
+delay and the scan input's setup). That needs cfg_clk undivided in shift, one
+pulse for every core_clk pulse, and both clocks resting low between capture and
+shift, which the integration notes state. The latch's clock pin is on the
+cfg_clk net from the port, ahead of any clock gate. In the functional mode the
 latch opens at 943 ps, on a core_clk rising edge, and its path to the scan
 input is a zero-cycle hold check between the two balanced trees, repaired as
 any scan input is. The latch adds no shift cycle. With scan_en low the scan
