@@ -108,7 +108,7 @@ set sram_gate_delay 45.0
 # the point SRAMs aim this far ahead of the latest register, which holds the skew to flops and SRAMs near the
 # 45 ps that the plan allows, 35 ps inside the limit
 set sram_early_pattern {^u_point_[xy]\M}
-set sram_clock_span 45.0
+set sram_clock_span 48.0
 set sram_early_weight 3.0
 set sram_gate_reach 40.0
 set sram_gate_detour 2.0
@@ -124,8 +124,9 @@ set tree_slew 32.6
 set sink_cluster_size 20
 set max_insertion 350
 set max_skew 80
-# the sign-off's extraction reads hold about 3 ps below the flow's, so repair keeps margins on both checks
-set setup_margin 10
+# the sign-off's extraction reads hold about 3 ps below the flow's, so repair keeps margins on both checks; it
+# reads setup 10 to 16 ps above the flow's final figure, and the setup margin holds the sign-off at +42 ps or more
+set setup_margin 35
 set hold_margin 15
 
 # routing
