@@ -104,7 +104,8 @@ check-hold-buffers:
 
 check-scan-shift:
 	$(CHECKS_RUN)/scan_shift.py --netlist $(CHECKS_SCAN_NETLIST) --lib $(CHECKS_LIBS) \
-	    --off-chain $(CHECKS_SCAN_OFF_CHAIN) --spare-pattern '$(CHECKS_SPARE_PATTERN)' --out $(CHECKS_BUILD)/scan_shift
+	    --off-chain $(CHECKS_SCAN_OFF_CHAIN) --spare-pattern '$(CHECKS_SPARE_PATTERN)' --jobs $(CHECKS_JOBS) \
+	    --out $(CHECKS_BUILD)/scan_shift
 
 check-spares:
 	$(CHECKS_RUN)/spares.py --def $(CHECKS_SPARE_DEF) --lef $(CHECKS_LEFS) --max-distance $(CHECKS_SPARE_DISTANCE) \

@@ -2,9 +2,11 @@
 """Scan shift through every chain of a stitched netlist, in a gate-level simulation."""
 
 import argparse
+import concurrent.futures
 import fnmatch
 import itertools
 import os
+import random
 import re
 import subprocess
 import sys
@@ -235,7 +237,7 @@ def trace_chains(netlist, liberty, chains, prefix_in, prefix_out):
     return results, unchained
 
 
-def testbench(netlist, top, chains, lengths, total, clocks, period, skew, hold):
+def testbench(netlist, top, chains, schedule, stimulus, clocks, period, skew, hold, scan_enable):
     lines = ["`timescale 1ps/1ps", "module scan_shift_tb;"]
     connections = []
     for port, (direction, bits) in netlist.ports.items():
@@ -246,22 +248,8 @@ def testbench(netlist, top, chains, lengths, total, clocks, period, skew, hold):
     lines.append(f"  {top} dut ({', '.join(connections)});")
     lines.append("  integer cycle;")
     lines.append("  integer order;")
-    lines.append(f"  integer lengths [0:{chains - 1}];")
-    lines.append("  function automatic stream(input integer length, input integer index);")
-    lines.append("    if (index < length) stream = (index >> 1) & 1;")
-    lines.append("    else if (index < 2 * length) stream = !(((index - length) >> 1) & 1);")
-    lines.append("    else if (index < 3 * length) stream = ((index - 2 * length) >> 1) & 1;")
-    lines.append("    else stream = 0;")
-    lines.append("  endfunction")
-    lines.append("  initial begin")
-    for chain, length in enumerate(lengths):
-        lines.append(f"    lengths[{chain}] = {length};")
-    for port, (direction, bits) in netlist.ports.items():
-        if direction != "input":
-            continue
-        value = hold.get(port, "0")
-        lines.append(f"    {port} = {value};")
-    lines.append("    cycle = 0;")
+    edges_total = sum(count for kind, count in schedule if kind == "shift")
+    lines.append(f"  reg [{chains - 1}:0] stimulus [0:{edges_total - 1}];")
     # the clocks rise skew apart, each first for two cycles in turn. The stream changes every other cycle, so
     # with a turn of one cycle a race could fall only where the bit stays the same and go unseen
     spread = skew * (len(clocks) - 1)
@@ -273,9 +261,10 @@ def testbench(netlist, top, chains, lengths, total, clocks, period, skew, hold):
                          for index, clock in enumerate(sequence))
             lines.append("      end else begin" if sequence is clocks else "      end")
 
-    lines.append(f"    repeat ({total}) begin")
+    lines.append("  task shift_cycle;")
+    lines.append("    begin")
     for chain in range(chains):
-        lines.append(f"      scan_in[{chain}] = stream(lengths[{chain}], cycle);")
+        lines.append(f"      scan_in[{chain}] = stimulus[cycle][{chain}];")
     lines.append("      order = (cycle >> 1) % 2;")
     lines.append(f"      #{period // 4};")
     edges(1)
@@ -286,6 +275,37 @@ def testbench(netlist, top, chains, lengths, total, clocks, period, skew, hold):
     edges(0)
     lines.append(f"      #{period - 3 * (period // 4) - spread};")
     lines.append("    end")
+    lines.append("  endtask")
+
+    # capture: scan_en low for one pulse of a single clock, the other clocks resting low
+    for clock in clocks:
+        lines.append(f"  task capture_{clock};")
+        lines.append("    begin")
+        lines.append(f"      {scan_enable} = 0;")
+        lines.append(f"      #{period // 4};")
+        lines.append(f"      {clock} = 1;")
+        lines.append(f"      #{period // 2};")
+        lines.append(f"      {clock} = 0;")
+        lines.append(f"      #{period - 3 * (period // 4)};")
+        lines.append(f'      $display("CAPTURE %0d {clock} %b", cycle, scan_out);')
+        lines.append(f"      {scan_enable} = {hold[scan_enable]};")
+        lines.append(f"      #{period // 4};")
+        lines.append("    end")
+        lines.append("  endtask")
+
+    lines.append("  initial begin")
+    lines.append(f'    $readmemb("{stimulus}", stimulus);')
+    for port, (direction, bits) in netlist.ports.items():
+        if direction != "input":
+            continue
+        value = hold.get(port, "0")
+        lines.append(f"    {port} = {value};")
+    lines.append("    cycle = 0;")
+    for kind, what in schedule:
+        if kind == "shift":
+            lines.append(f"    repeat ({what}) shift_cycle;")
+        else:
+            lines.append(f"    capture_{what};")
     lines.append('    $display("DONE");')
     lines.append("    $finish;")
     lines.append("  end")
@@ -303,6 +323,26 @@ def stream(length, index):
     return 0
 
 
+def chain_model(bits, clocks, schedule, parity):
+    """The ideal chain's scan output after each shift edge ("OUT", cycle) and capture pulse ("CAPTURE", cycle), as
+    (bit, (clock, cycle) of the capture that held it, or None), or None where the bit was captured. clocks gives
+    each flop's clock port from scan input to scan output."""
+    state = [None] * len(clocks)
+    cycle = 0
+    shown = {}
+    for kind, what in schedule:
+        if kind == "shift":
+            for _ in range(what):
+                state = [(bits[cycle] ^ parity, None)] + state[:-1]
+                cycle += 1
+                shown[("OUT", cycle)] = state[-1]
+        else:
+            state = [None if clock in (what, None) or value is None else (value[0], (what, cycle))
+                     for clock, value in zip(clocks, state)]
+            shown[("CAPTURE", cycle)] = state[-1]
+    return shown
+
+
 def check(args):
     liberty = readers.load_liberty(args.lib, args.cache)
     netlist = readers.Netlist(args.netlist, args.top)
@@ -312,6 +352,8 @@ def check(args):
         readers.fail(f"cells without Liberty: {sorted(missing - physical - set(args.macro_models_for))}")
     if not 0 <= args.skew_ps * (len(args.clock) - 1) < args.period_ps // 4:
         readers.fail(f"a skew of {args.skew_ps} ps between {len(args.clock)} clocks does not fit a quarter period")
+    if set(args.capture) - set(args.clock) or len(set(args.capture)) != len(args.capture):
+        readers.fail(f"the capture pulses {args.capture} must be distinct clocks among {args.clock}")
     for port in (args.scan_in, args.scan_out, args.scan_enable):
         if port not in netlist.ports:
             readers.fail(f"the netlist has no port {port}")
@@ -362,39 +404,76 @@ def check(args):
         problems.append(f"{len(chained_spares)} spare flops sit on a chain, such as {chained_spares[0]}")
 
     lengths = [len(result["members"]) for result in results]
-    total = 3 * max(lengths) + 2
+    longest = max(lengths)
+
+    # two simulations side by side: the shift alone, and the capture. The capture loads random bits in
+    # longest + 2 edges, then each clock alone captures once, and the next longest + 2 edges unload the chains
+    # and load them for the next capture
+    shift_schedule = [("shift", 3 * longest + 2)]
+    capture_schedule = [("shift", longest + 2)]
+    captures = []
+    for clock in args.capture:
+        captures.append((clock, sum(count for kind, count in capture_schedule if kind == "shift")))
+        capture_schedule += [("capture", clock), ("shift", longest + 2)]
+    generator = random.Random(args.seed)
+    capture_total = sum(count for kind, count in capture_schedule if kind == "shift")
+    inputs = [[generator.getrandbits(1) for _ in range(capture_total)] for _ in lengths]
+    runs = [("scan_shift", shift_schedule, [[stream(length, index) for index in range(3 * longest + 2)]
+                                            for length in lengths])]
+    if captures:
+        runs.append(("capture", capture_schedule, inputs))
+
     os.makedirs(args.out, exist_ok=True)
     models = os.path.join(args.out, "cells.v")
     cell_models.write_models(models, {cell for _, cell, _ in netlist.instances}, liberty,
                              set(args.macro_models_for))
-    bench = os.path.join(args.out, "scan_shift_tb.v")
     hold = dict(item.split("=") for item in args.hold)
     hold.setdefault(args.scan_enable, "1")
-    with open(bench, "w") as handle:
-        handle.write(testbench(netlist, netlist.top.name, chains, lengths, total, args.clock, args.period_ps,
-                               args.skew_ps, hold))
-    image = os.path.join(args.out, "scan_shift.vvp")
-    sources = [bench, models] + [readers.need_file(path, "macro model") for path in args.macro_model] + [args.netlist]
-    compile_command = [args.iverilog, "-g2012", "-o", image, "-s", "scan_shift_tb"] + sources
-    print("run: " + " ".join(compile_command))
-    build = subprocess.run(compile_command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if build.returncode != 0:
-        print(build.stdout[-3000:])
-        readers.fail("the gate-level simulation did not compile")
-    run = subprocess.run([args.vvp, "-n", image], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                         timeout=args.timeout)
-    with open(os.path.join(args.out, "simulation.log"), "w") as handle:
-        handle.write(run.stdout)
-    observed = {}
-    done = False
-    for line in run.stdout.splitlines():
-        words = line.split()
-        if len(words) == 3 and words[0] == "OUT":
-            observed[int(words[1])] = words[2]
-        elif line.strip() == "DONE":
-            done = True
-    if run.returncode != 0 or not done or len(observed) != total:
-        readers.fail(f"the simulation did not finish (exit {run.returncode}, {len(observed)} of {total} cycles)")
+    commands = []
+    for name, schedule, bits in runs:
+        stimulus = os.path.join(args.out, f"{name}_stimulus.txt")
+        with open(stimulus, "w") as handle:
+            for cycle in range(len(bits[0])):
+                handle.write("".join(str(bits[chain][cycle]) for chain in reversed(range(chains))) + "\n")
+        bench = os.path.join(args.out, f"{name}_tb.v")
+        with open(bench, "w") as handle:
+            handle.write(testbench(netlist, netlist.top.name, chains, schedule, os.path.abspath(stimulus),
+                                   args.clock, args.period_ps, args.skew_ps, hold, args.scan_enable))
+        image = os.path.join(args.out, f"{name}.vvp")
+        sources = [bench, models] + [readers.need_file(path, "macro model") for path in args.macro_model]
+        compile_command = [args.iverilog, "-g2012", "-o", image, "-s", "scan_shift_tb"] + sources + [args.netlist]
+        print("run: " + " ".join(compile_command))
+        build = subprocess.run(compile_command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if build.returncode != 0:
+            print(build.stdout[-3000:])
+            readers.fail(f"the gate-level simulation {name} did not compile")
+        commands.append([args.vvp, "-n", image])
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        finished = list(pool.map(lambda command: subprocess.run(command, stdout=subprocess.PIPE,
+                                                                stderr=subprocess.STDOUT, text=True,
+                                                                timeout=args.timeout), commands))
+    seen_by_run = {}
+    for (name, schedule, _), run in zip(runs, finished):
+        with open(os.path.join(args.out, f"{name}.log"), "w") as handle:
+            handle.write(run.stdout)
+        observed = {}
+        captured = {}
+        done = False
+        for line in run.stdout.splitlines():
+            words = line.split()
+            if len(words) == 3 and words[0] == "OUT":
+                observed[int(words[1])] = words[2]
+            elif len(words) == 4 and words[0] == "CAPTURE":
+                captured[int(words[1])] = words[3]
+            elif line.strip() == "DONE":
+                done = True
+        total = sum(count for kind, count in schedule if kind == "shift")
+        pulses = sum(1 for kind, _ in schedule if kind == "capture")
+        if run.returncode != 0 or not done or len(observed) != total or len(captured) != pulses:
+            readers.fail(f"the simulation {name} did not finish (exit {run.returncode}, {len(observed)} of {total} "
+                         f"cycles, {len(captured)} of {pulses} capture pulses)")
+        seen_by_run[name] = (observed, captured)
+    observed = seen_by_run["scan_shift"][0]
 
     for result in results:
         chain = result["chain"]
@@ -414,6 +493,50 @@ def check(args):
             print(f"    cycle {cycle}: saw {seen}, expected {expected}")
         if wrong:
             problems.append(f"chain {chain}: {len(wrong)} bits wrong")
+    ideal = {}
+    for result in results:
+        clocks = [clock[0] if clock else None for kind, _, clock in result["steps"] if kind == "flop"]
+        ideal[result["chain"]] = (clocks, chain_model(inputs[result["chain"]], clocks, capture_schedule,
+                                                      result["inversions"] % 2))
+    observed, captured = seen_by_run.get("capture", ({}, {}))
+    for clock, start in captures:
+        print(f"capture on {clock} alone after cycle {start}, then {longest + 2} shift cycles")
+        window = [("CAPTURE", start)] + [("OUT", cycle) for cycle in range(start + 1, start + longest + 3)]
+        held_total = 0
+        for chain, (clocks, shown) in ideal.items():
+            held = []
+            later = []
+            wrong = []
+            for key in window:
+                if shown[key] is None:
+                    continue
+                bit, through = shown[key]
+                line = captured[key[1]] if key[0] == "CAPTURE" else observed[key[1]]
+                seen = line[len(line) - 1 - chain]
+                was_held = through == (clock, start)
+                (held if was_held else later).append(key[1])
+                if seen != str(bit):
+                    wrong.append((key[1], seen, bit, was_held))
+            held_total += len(held)
+            if held:
+                place = f"{len(held)} held bits in cycles {held[0]} to {held[-1]}"
+            else:
+                place = "no held bit"
+            print(f"  chain {chain}: {sum(1 for name in clocks if name in (clock, None))} of {len(clocks)} flops "
+                  f"capture, {place}, then {len(later)} bits shifted in after: "
+                  + ("as expected" if not wrong else f"{len(wrong)} wrong"))
+            for cycle, seen, wanted, was_held in wrong[:3]:
+                print(f"    cycle {cycle}: saw {seen}, expected {wanted}"
+                      + (" (held)" if was_held else " (shifted in after the capture)"))
+            wrong_held = sum(1 for item in wrong if item[3])
+            if wrong_held:
+                problems.append(f"chain {chain}: capture on {clock} alone: {wrong_held} of {len(held)} held bits "
+                                f"wrong")
+            if len(wrong) > wrong_held:
+                problems.append(f"chain {chain}: capture on {clock} alone: {len(wrong) - wrong_held} of "
+                                f"{len(later)} bits shifted in after it wrong")
+        if not held_total:
+            problems.append(f"capture on {clock} alone: every flop captures, so no held bit is checked")
     for problem in problems:
         print(f"miss: {problem}")
     return readers.verdict("scan_shift", not problems,
@@ -433,6 +556,10 @@ def main():
     parser.add_argument("--period-ps", type=int, default=10000)
     parser.add_argument("--skew-ps", type=int, default=1250,
                         help="time between the clocks' edges, each clock first in turn; under a quarter period")
+    parser.add_argument("--capture", nargs="*", default=["core_clk", "cfg_clk"],
+                        help="clocks pulsed alone with scan enable low, in turn, each after a full load")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random bits loaded for the capture")
+    parser.add_argument("--jobs", type=int, default=2, help="simulations run at once, the shift and the capture")
     parser.add_argument("--hold", nargs="*", default=["core_rst_n=1", "cfg_rst_n=1", "test_mode=1"],
                         help="input=value held through the shift; other inputs are 0")
     parser.add_argument("--macro-model", nargs="*", default=["sim/fakeram7_256x256.sv"])

@@ -482,6 +482,7 @@ def check_scan(report, layout, lef, args):
         net = pin_net.get(("PIN", port))
         length = 0
         runs = []
+        flop_clocks = []
         latches = []
         end = None
         trouble = None
@@ -505,6 +506,7 @@ def check_scan(report, layout, lef, args):
                 latches.append((flop, master(flop), clock, length))
             else:
                 length += 1
+                flop_clocks.append(clock)
                 if not runs or runs[-1] != clock:
                     runs.append(clock)
             output = next((pin for pin, direction in lef.pins[master(flop)].items() if direction == "OUTPUT"), None)
@@ -512,8 +514,12 @@ def check_scan(report, layout, lef, args):
         lengths.append(length)
         want = CROSSING_CLOCKS if chain == CROSSING_CHAIN else ["core_clk"]
         if chain == CROSSING_CHAIN:
+            # the latch must follow the last cfg_clk flop and come before the first core_clk flop
+            first_run = next((index for index, clock in enumerate(flop_clocks) if clock != CROSSING_CLOCKS[0]),
+                             length)
             handover = (len(latches) == 1 and LOCKUP.match(latches[0][1]) is not None
-                        and latches[0][2] == CROSSING_CLOCKS[0])
+                        and latches[0][2] == CROSSING_CLOCKS[0] and latches[0][3] == first_run
+                        and first_run < length and flop_clocks[first_run] == CROSSING_CLOCKS[1])
         else:
             handover = not latches
         good = (trouble is None and end == f"scan_out[{chain}]" and length > 0 and runs == want and handover)
@@ -521,8 +527,9 @@ def check_scan(report, layout, lef, args):
             chains_found += 1
         report.check(f"scan_chain {chain}", good,
                      f"{length} flops, clocks in order {[str(clock) for clock in runs]} (wants {want}), "
-                     f"latches {[f'{name} ({cell} on {clock})' for name, cell, clock, _ in latches]}"
-                     + (" (wants one DLL on cfg_clk)" if chain == CROSSING_CHAIN else "")
+                     f"latches {[f'{name} ({cell} on {clock}) after flop {at}' for name, cell, clock, at in latches]}"
+                     + (f" (wants one DLL on cfg_clk after flop {first_run}, the last on cfg_clk, and before a "
+                        f"flop on core_clk)" if chain == CROSSING_CHAIN else "")
                      + f", ends at {end}" + (f"; {trouble}" if trouble else ""))
     mean = sum(lengths) / len(lengths) if lengths else 0.0
     longest = max(lengths) if lengths else 0

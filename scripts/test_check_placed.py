@@ -111,39 +111,132 @@ def lockup_bypassed(text):
     return text
 
 
+class Nets:
+    """The NETS section's pin lists, for planting faults that reconnect scan pins."""
+
+    entry = re.compile(r"^\s*- \S+((?:\s*\( \S+ \S+ \))+)", re.M)
+
+    def __init__(self, text):
+        self.text = text
+        components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+        self.masters = {name.replace("\\", ""): master
+                        for name, master in re.findall(r"^\s*- (\S+) (\S+)", components, re.M)}
+        self.entries = list(self.entry.finditer(text, text.index("\nNETS ")))
+        self.pins = [re.findall(r"\( (\S+) (\S+) \)", entry.group(1)) for entry in self.entries]
+        self.where = {(instance.replace("\\", ""), pin.replace("\\", "")): index
+                      for index, found in enumerate(self.pins) for instance, pin in found}
+        self.changed = {}
+
+    def net(self, instance, pin):
+        index = self.where.get((instance, pin))
+        if index is None:
+            raise LookupError(f"{instance} {pin} is on no net")
+        return index
+
+    def connections(self, index):
+        return self.changed.setdefault(index, list(self.pins[index]))
+
+    def move(self, instance, pin, target):
+        """Takes the pin off its net and puts it on net number target."""
+        source = self.net(instance, pin)
+        found = [item for item in self.connections(source) if item[0].replace("\\", "") == instance and item[1] == pin]
+        self.connections(source).remove(found[0])
+        self.connections(target).append(found[0])
+        self.where[(instance, pin)] = target
+
+    def written(self):
+        text = self.text
+        for index in sorted(self.changed, reverse=True):
+            entry = self.entries[index]
+            pins = " ".join(f"( {instance} {pin} )" for instance, pin in self.changed[index])
+            text = text[:entry.start(1)] + " " + pins + text[entry.end(1):]
+        return text
+
+    def chain(self, chain):
+        """The scan inputs (SI of a scan flop, D of a latch) of a chain in shift order, through buffers and
+        inverters."""
+        stops = []
+        net = self.net("PIN", f"scan_in[{chain}]")
+        while len(stops) <= len(self.masters):
+            found = []
+            frontier, seen = [net], set()
+            while frontier:
+                current = frontier.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                for instance, pin in self.pins[current]:
+                    name = instance.replace("\\", "")
+                    master = self.masters.get(name, "")
+                    if name == "PIN" and pin.replace("\\", "") == f"scan_out[{chain}]":
+                        return stops
+                    if (master.startswith("SDF") and pin == "SI") or (re.match(r"D[HL]Lx", master) and pin == "D"):
+                        found.append((name, pin, master))
+                    elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and (name, "Y") in self.where:
+                        frontier.append(self.where[(name, "Y")])
+            if len(found) != 1:
+                raise LookupError(f"chain {chain} forks or stops after {len(stops)} cells")
+            name, _, master = found[0]
+            stops.append(found[0])
+            net = self.where.get((name, "Q" if re.match(r"D[HL]Lx", master) else "QN"))
+        raise LookupError(f"chain {chain} does not reach scan_out[{chain}]")
+
+
 def chain_cut_short(text, chain=3, kept=100):
     """scan_out[chain] moves to the output of the chain's flop number kept, so the chains lose their balance."""
-    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")],
-                              re.M))
-    nets = text.index("\nNETS ")
-    entries = list(re.compile(r"^\s*- \S+((?:\s*\( \S+ \S+ \))+)", re.M).finditer(text, nets))
-    pins = [re.findall(r"\( (\S+) (\S+) \)", entry.group(1)) for entry in entries]
-    where = {(instance.replace("\\", ""), pin.replace("\\", "")): index
-             for index, found in enumerate(pins) for instance, pin in found}
-    net = where.get(("PIN", f"scan_in[{chain}]"))
-    end = where.get(("PIN", f"scan_out[{chain}]"))
-    count = 0
-    seen = set()
-    while net is not None and net not in seen and count < kept:
-        seen.add(net)
-        following = None
-        for instance, pin in pins[net]:
-            name = instance.replace("\\", "")
-            master = masters.get(instance, "")
-            if master.startswith("SDF") and pin == "SI":
-                count += 1
-                following = where.get((name, "QN"))
-            elif re.match(r"(BUF|INV)", master) and pin == "A":
-                following = where.get((name, "Y"))
-        net = following
-    if net is None or end is None or count < kept:
-        raise LookupError(f"chain {chain} could not be followed for {kept} flops")
-    port = re.compile(r"\s*\( PIN scan_out\\?\[" + str(chain) + r"\\?\] \)")
-    changes = sorted([(entries[end].start(1), entries[end].end(1), port.sub("", entries[end].group(1))),
-                      (entries[net].end(1), entries[net].end(1), f" ( PIN scan_out[{chain}] )")], reverse=True)
-    for start, stop, replacement in changes:
-        text = text[:start] + replacement + text[stop:]
-    return text
+    nets = Nets(text)
+    stops = nets.chain(chain)
+    if len(stops) <= kept:
+        raise LookupError(f"chain {chain} holds {len(stops)} cells, not more than {kept}")
+    name, pin, _ = stops[kept]
+    nets.move("PIN", f"scan_out[{chain}]", nets.net(name, pin))
+    return nets.written()
+
+
+def chain_longer(text, longer=0, shorter=3, flops=30):
+    """The last flops of one chain move to the end of another, so that chain is that many flops longer."""
+    nets = Nets(text)
+    donor = nets.chain(shorter)
+    name, pin, _ = donor[-flops]
+    donor_cut = nets.net(name, pin)
+    donor_end = nets.net("PIN", f"scan_out[{shorter}]")
+    receiver_end = nets.net("PIN", f"scan_out[{longer}]")
+    nets.move(name, pin, receiver_end)
+    nets.move("PIN", f"scan_out[{longer}]", donor_end)
+    nets.move("PIN", f"scan_out[{shorter}]", donor_cut)
+    return nets.written()
+
+
+def lockup_in_cfg_group(text, chain=7):
+    """The latch leaves the cfg_clk to core_clk step bare and sits halfway along the cfg_clk flops instead."""
+    nets = Nets(text)
+    stops = nets.chain(chain)
+    latch = next((index for index, (_, _, master) in enumerate(stops) if master.startswith("DLL")), None)
+    if latch is None or latch < 2:
+        raise LookupError(f"chain {chain} has no latch after two or more flops")
+    name = stops[latch][0]
+    data = nets.net(name, "D")
+    output = nets.net(name, "Q")
+    for instance, pin in list(nets.connections(output)):
+        if instance.replace("\\", "") != name:
+            nets.move(instance.replace("\\", ""), pin, data)
+    target, target_pin, _ = stops[latch // 2]
+    nets.move(name, "D", nets.net(target, target_pin))
+    nets.move(target, target_pin, output)
+    return nets.written()
+
+
+def stray_latch(text):
+    """A DLL on no chain, clocked like the chain's own latch, with its D on the functional input of the first flop of
+    chain 7 and its Q driving nothing."""
+    name = lockup_name(text)
+    line = re.search(r"^(\s*- )" + re.escape(name) + r"( .*;)$", text, re.M)
+    text = text[:line.end()] + "\n" + line.group(1) + "stray_latch" + line.group(2) + text[line.end():]
+    nets = Nets(text)
+    first = nets.chain(7)[0][0]
+    nets.connections(nets.net(first, "D")).append(("stray_latch", "D"))
+    nets.connections(nets.net(name, "CLK")).append(("stray_latch", "CLK"))
+    return nets.written()
 
 
 def spare_patterns(command):
@@ -192,6 +285,9 @@ FAULTS = [
     ("lockup latch open while its clock is high", lockup_on_high_phase, "scan_chain 7"),
     ("lockup latch bypassed", lockup_bypassed, "scan_chain 7"),
     ("chain 3 cut after 100 flops", chain_cut_short, "scan_balance"),
+    ("chain 0 longer by 30 flops of chain 3", chain_longer, "scan_balance"),
+    ("lockup latch moved into the cfg_clk flops", lockup_in_cfg_group, "scan_chain 7"),
+    ("latch on no chain", stray_latch, "scan_exempt"),
 ]
 
 # faults that depend on the spare flops' name patterns in the command

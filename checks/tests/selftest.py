@@ -77,7 +77,13 @@ def cases(args):
         ("four_state bad", python + [os.path.join(CHECKS, "four_state.py"), "--rtl", f"{inputs}/x_top.sv",
                                      "--simulate", args.simulate, "--out", f"{work}/four_state_bad"], False,
          r"irq: unknown in [1-9]"),
-        ("scan_shift good", scan + ["--netlist", f"{inputs}/scan_good.v", "--out", f"{work}/scan_good"], True, None),
+        # chain 7 shows its 6 captured core_clk bits from cycle 11, so the 3 cfg_clk bits held through the capture must
+        # come out in cycles 17 to 19
+        ("scan_shift good", scan + ["--netlist", f"{inputs}/scan_good.v", "--out", f"{work}/scan_good"], True,
+         r"capture on core_clk alone after cycle 11.*chain 7: 6 of 9 flops capture, 3 held bits in cycles 17 to 19, "
+         r"then 3 bits shifted in after: as expected.*capture on cfg_clk alone after cycle 22.*"
+         r"chain 0: 0 of 2 flops capture, 2 held bits in cycles 22 to 23.*"
+         r"chain 7: 3 of 9 flops capture, 6 held bits in cycles 22 to 27, then 3 bits shifted in after: as expected"),
         ("scan_shift enable broken", scan + ["--netlist", f"{inputs}/scan_enable_broken.v",
                                              "--out", f"{work}/scan_enable_broken"], False,
          r"miss: chain 3: \d+ bits wrong"),
@@ -85,17 +91,22 @@ def cases(args):
          r"miss: chain 5: after 1 cells"),
         ("scan_shift no latch", scan + ["--netlist", f"{inputs}/scan_no_latch.v", "--out", f"{work}/scan_no_latch"],
          False, r"miss: chain 7: c7_q2 on cfg_clk feeds c7_q3 on core_clk with no lockup latch.*"
-                r"miss: chain 7: \d+ bits wrong"),
+                r"miss: chain 7: \d+ bits wrong.*miss: chain 7: capture on core_clk alone: \d+ of 3 held bits wrong"),
         ("scan_shift no latch, fourth", scan + ["--netlist", f"{inputs}/scan_no_latch_fourth.v",
                                                 "--out", f"{work}/scan_no_latch_fourth"], False,
          r"miss: chain 7: c7_q3 on cfg_clk feeds c7_q4 on core_clk with no lockup latch.*"
-         r"miss: chain 7: \d+ bits wrong"),
+         r"miss: chain 7: \d+ bits wrong.*miss: chain 7: capture on core_clk alone: \d+ of 4 held bits wrong"),
         ("scan_shift latch high", scan + ["--netlist", f"{inputs}/scan_latch_high.v",
                                           "--out", f"{work}/scan_latch_high"], False,
-         r"miss: chain 7: latch lockup is open while cfg_clk is high.*miss: chain 7: \d+ bits wrong"),
+         r"miss: chain 7: latch lockup is open while cfg_clk is high.*miss: chain 7: \d+ bits wrong.*"
+         r"miss: chain 7: capture on core_clk alone: \d+ of 3 held bits wrong"),
         ("scan_shift latch on core", scan + ["--netlist", f"{inputs}/scan_latch_on_core.v",
                                              "--out", f"{work}/scan_latch_on_core"], False,
-         r"miss: chain 7: latch lockup is clocked by core_clk, not by cfg_clk.*miss: chain 7: \d+ bits wrong"),
+         r"miss: chain 7: latch lockup is clocked by core_clk, not by cfg_clk.*miss: chain 7: \d+ bits wrong.*"
+         r"miss: chain 7: capture on core_clk alone: \d+ of 3 held bits wrong"),
+        ("scan_shift capture unknown", scan + ["--netlist", f"{inputs}/scan_good.v", "--capture", "test_clk",
+                                               "--out", f"{work}/scan_capture_unknown"], False,
+         r"capture pulses \['test_clk'\] must be distinct clocks"),
         ("hold_buffers good", hold + ["--max", "5"], True, None),
         ("hold_buffers over", hold + ["--max", "4"], False,
          r"scan-in connection\s+2\n.*SRAM input pin\s+1\n.*from an input port\s+1\n.*other\s+1\n"
@@ -166,9 +177,9 @@ def main():
             good = run.returncode == 0 and last.endswith(")") and ": PASS" in last
         else:
             good = run.returncode != 0 and ": FAIL" in last
-            if good and reason and not re.search(reason, run.stdout, re.S):
-                good = False
-                last += f" (expected a miss matching '{reason}')"
+        if good and reason and not re.search(reason, run.stdout, re.S):
+            good = False
+            last += f" (expected {'a line' if should_pass else 'a miss'} matching '{reason}')"
         word = "ok" if good else "WRONG"
         print(f"{word:5s} {name:28s} expected {'PASS' if should_pass else 'FAIL'}, got: {last}")
         if good:
