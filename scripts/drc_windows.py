@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Which of the die's 10 um windows the sign-off's drc runs checked, and the markers that each run judged.
 
-With --def and --nets, also which windows hold the routed wires of those nets, and whether each was checked.
+With --def and --nets, also which windows hold the routed wires of those nets, and whether each was checked;
+--all-nets takes every net of the DEF's NETS section, the signal nets.
 """
 
 import argparse
@@ -38,8 +39,9 @@ def window_of(path, columns, lines, width, height):
 
 
 def net_windows(path, names, columns, lines):
-    """{net: set of windows} that the net's routed segments cross, read from a DEF's NETS section."""
-    wanted = set(names)
+    """{net: set of windows} that the net's routed segments cross, read from a DEF's NETS section; every net
+    when names is None."""
+    wanted = None if names is None else set(names)
     found = {}
     units = None
     net = None
@@ -57,7 +59,7 @@ def net_windows(path, names, columns, lines):
             elif words[:2] == ["END", "NETS"]:
                 break
             elif inside and words[0] == "-":
-                net = words[1] if words[1] in wanted else None
+                net = words[1] if wanted is None or words[1] in wanted else None
                 if net is not None:
                     found[net] = set()
                 previous = None
@@ -91,11 +93,11 @@ def net_windows(path, names, columns, lines):
                 previous = point
     if units is None:
         raise SystemExit(f"{path}: no UNITS line")
-    missing = wanted - set(found)
+    missing = set() if wanted is None else wanted - set(found)
     if missing:
         raise SystemExit(f"{path}: nets not found: {' '.join(sorted(missing))}")
     empty = [name for name, windows in found.items() if not windows]
-    if empty:
+    if empty and wanted is not None:
         raise SystemExit(f"{path}: nets without routed wires: {' '.join(sorted(empty))}")
     return found
 
@@ -107,6 +109,7 @@ def main():
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--def", dest="layout", help="a routed DEF whose nets --nets names")
     parser.add_argument("--nets", nargs="*", default=[], help="nets whose windows are reported")
+    parser.add_argument("--all-nets", action="store_true", help="report the windows of every signal net together")
     args = parser.parse_args()
 
     columns, lines = (math.ceil(size / WINDOW_UM) for size in (args.width, args.height))
@@ -137,6 +140,15 @@ def main():
     missing = sorted(set(collections.Counter({(c, l): 1 for c in range(columns) for l in range(lines)})) - set(seen))
     if missing:
         print("never checked (column, line from the lower left): " + " ".join(f"{c},{l}" for c, l in missing))
+    if args.all_nets:
+        if not args.layout:
+            raise SystemExit("--all-nets needs --def")
+        nets = net_windows(args.layout, None, columns, lines)
+        wired = set().union(*nets.values()) if nets else set()
+        if not wired:
+            raise SystemExit(f"{args.layout}: no routed signal wire")
+        print(f"signal nets: {len(nets)}, in {len(wired)} windows; checked {len(wired & set(seen))}, "
+              f"never checked {len(wired - set(seen))}")
     if args.nets:
         if not args.layout:
             raise SystemExit("--nets needs --def")
