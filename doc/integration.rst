@@ -3,11 +3,10 @@ Integration notes
 
 Bluegill-CSM is delivered as one hard macro, ``bluegill_csm``, of 309.96 by
 221.40 um. ``make views`` writes its views from the final layout into
-``build/views/``; for release 1.2, ``make signoff`` writes them from the changed
-layout. Figures below come from the layout of commit ca200ee (sign-off run R12,
-release 1.1) unless another run is named. Release 1.2 keeps the pins, the
-outline and the power grid of 1.1; its own figures (R15) are in the README and
-in the run record of R14 and R15.
+``build/views/``, and ``make signoff`` writes them as well. Figures below come from the layout of commit ca200ee (sign-off run R12,
+release 1.1) unless another run is named. Releases 1.2 and 1.3 keep the pins,
+the outline and the power grid of 1.1; their own figures (R15, R18) are in the
+README and in their run records.
 
 Views
 -----
