@@ -234,10 +234,10 @@ clock gate, 60 islands on 60 sites) passed. check-power failed on release
 and 3.52 mW) while the specification's ratios (13.0%, 31.2%) and block limits
 hold. check-views failed: the hand-off SDCs differ from the mode SDCs by up to
 1.76 ps in func at SS (tolerance 1 ps) and 7.23 ps in shift at FF (5 ps),
-because their reference registers were chosen on parasitics extracted in
-memory, while the check reads the SPEF; the views' LEF, Liberty (0.48 ps),
-pins and labels passed. The views SDC step now reads the SPEF; it was not run
-again.
+and the views' LEF, Liberty (0.48 ps), pins and labels passed. A views SDC
+step that chose the reference registers on the views' SPEF in place of the
+extraction in memory gave the same 766 misses and was reverted; the cause was
+not found.
 
 Power breakdown (``make check-power-breakdown`` on the same layout) against
 release 1.1's, in mW at full load: ungated clock tree 1.024 (0.882), tree
@@ -251,6 +251,7 @@ Not run
 
 * The release run: ``make signoff`` from a clean checkout of the final
   commit and ``signoff run signoff/bluegill_csm.toml --release``.
+* A views check that passes: see Sign-off R18.
 * Further DRC seeds on R18's layout: two were first started on a layout
   folder whose GDS was older than its DEF, and failed ``gds/wires`` for that
   reason alone; restarted on R18's layout, they did not finish. Of the 579

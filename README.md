@@ -111,10 +111,10 @@ with the run records: `runs/r18_signoff_excerpt.txt` (R18), and those of earlier
   spare flops and the latch now counted); a layout repaired to a 10 ps setup margin drew 11.81 mW. No
   attempt to recover it was made.
 * `make check-views` fails on R18's views: the hand-off func SDC differs from the mode SDC by up to
-  1.76 ps at SS (tolerance 1 ps) and the shift SDC by 7.23 ps at FF (tolerance 5 ps). The hand-off
-  SDC's reference registers were chosen on parasitics extracted in memory, while the check and the
-  sign-off read the SPEF. `flow/bluegill_csm/views_sdc.tcl` now reads the views' SPEF; the views and
-  their check were not run again with that change. The LEF, Liberty, pins and GDS labels pass.
+  1.76 ps at SS (tolerance 1 ps) and the shift SDC by 7.23 ps at FF (tolerance 5 ps). Choosing the
+  reference registers on the views' SPEF rather than the extraction in memory gave the same 766
+  misses, so that change was reverted, and the cause is not found. The LEF, Liberty, pins and GDS
+  labels pass.
 * The release run was not made: neither `make signoff` from a clean checkout on the final commit nor
   `signoff run signoff/bluegill_csm.toml --release`. R18 ran on commit 87984c4; the commits after it
   add the capture step of the scan check, the placed-design check of the latch's place, the views
