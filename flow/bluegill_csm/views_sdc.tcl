@@ -9,13 +9,7 @@ file mkdir $views_dir
 load_stage $layout_dir/6_final.odb
 set ::clock_tree_built 1
 set_wire_parasitics
-# the views' own SPEF, which chip integration and the views check read, rather than the extraction in memory, whose
-# coupling differs by up to 2 ps at a register
-set spef $views_dir/$design.spef
-if {![file exists $spef]} {
-    error "no $spef: the timing views write it first"
-}
-read_spef $spef
+extract_parasitics -for_timing -ext_model_file $rc_rules
 read_constraints $source_sdc
 set_propagated_clock [all_clocks]
 
