@@ -40,10 +40,10 @@ derived in `doc/plan.rst`.
 ## Targets
 
 Figures of 1.3 come from the sign-off run R18 on commit 87984c4 and the project's own checks in the
-same clone (`make signoff`), power from `make check-power` there, and DRC from R18's draw and further
-seeds on the same layout. Release 1.2's figures are R15's (commit e4ec935) and 1.1's R12's (commit
+same clone (`make signoff`), power from `make check-power` there, and DRC from R18's own draw alone (further seeds did not finish). Release 1.2's figures are R15's (commit e4ec935) and 1.1's R12's (commit
 ca200ee). Power is at TT with the testbench's own activity, with the SRAM read-outs detached
-(`doc/power_table.rst`).
+(`doc/power_table.rst`, written by R18's `make check-power` on layout md5 bb980b4d; the "local
+changes" it names are the `runs/signoff.csv` that `--record` wrote).
 
 | Target | Specification | 1.3 (R18) | 1.2 (R15) | 1.1 (R12) |
 |---|---|---|---|---|
