@@ -28,7 +28,8 @@ def view_files(args):
     for corner in CORNERS:
         files[f"model_{corner}"] = f"{args.design}_{corner}.lib"
     for mode in args.modes:
-        files[f"sdc_{mode}"] = f"{args.design}.{mode}.sdc"
+        for corner in CORNERS:
+            files[f"sdc_{mode}_{corner}"] = f"{args.design}.{mode}.{corner}.sdc"
     return {key: readers.need_file(os.path.join(folder, name), f"view {name}") for key, name in files.items()}
 
 
@@ -326,7 +327,7 @@ def check(args):
         if stale:
             readers.fail(f"views older than {args.layout}: {', '.join(os.path.basename(name) for name in stale)}; "
                          "run make views")
-    for text in (open(files[f"sdc_{mode}"]).read() for mode in args.modes):
+    for text in (open(files[f"sdc_{mode}_{corner}"]).read() for mode in args.modes for corner in CORNERS):
         if re.search(r"^\s*source\b|at_mean_arrival|mean_clock_arrival", text, re.M):
             readers.fail("a hand-off SDC still calls the sign-off procedure")
     sources = {mode: readers.need_file(os.path.join(args.constraints, f"{args.design}.{mode}.sdc"), "mode SDC")
@@ -337,9 +338,9 @@ def check(args):
     write_wrapper(wrapper, netlist, args.design, args.instance)
     model_sdc = os.path.join(args.out, "ports_model.sdc")
     block_sdc = os.path.join(args.out, "ports_block.sdc")
-    port_constraints(model_sdc, files["sdc_func"], False)
-    port_constraints(block_sdc, files["sdc_func"], True)
-    periods = sdc_periods(files["sdc_func"])
+    port_constraints(model_sdc, files["sdc_func_slow"], False)
+    port_constraints(block_sdc, files["sdc_func_slow"], True)
+    periods = sdc_periods(files["sdc_func_slow"])
     constant = " ".join(re.findall(r"^set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\s\]\}]+)", open(model_sdc).read(),
                                     re.M))
     print(f"held ports         {constant or 'none'} (case analysis in the func SDC)")
@@ -364,7 +365,7 @@ def check(args):
             sessions[f"sdc_{mode}_{corner}_source"] = dict(block, CHECK_ROLE="constraints", CHECK_SDC=sources[mode],
                                                            CHECK_LEFS=" ".join(lefs))
             sessions[f"sdc_{mode}_{corner}_handoff"] = dict(block, CHECK_ROLE="constraints",
-                                                            CHECK_SDC=files[f"sdc_{mode}"])
+                                                            CHECK_SDC=files[f"sdc_{mode}_{corner}"])
     print(f"views              {args.views}")
     print(f"sessions           {len(sessions)}, {args.jobs} at a time")
     texts = {}
@@ -417,9 +418,9 @@ def main():
                         help="ps, timing model against the block; the model's tables interpolate between load points")
     parser.add_argument("--no-hold", nargs="*", default=["core_rst_n", "cfg_rst_n"],
                         help="inputs whose hold checks the mode SDC drops, so the model has none")
-    # One reference register serves both corners, where the sign-off picks one for each. In shift only the dozen
-    # ungated registers can serve, and they lie a few ps apart around their mean.
-    parser.add_argument("--sdc-tolerance", nargs="+", default=["func=1", "shift=5"],
+    # Each mode has a hand-off SDC for each corner, with the reference register that the sign-off's procedure
+    # picks at that corner, so the budgets agree to the timer's rounding.
+    parser.add_argument("--sdc-tolerance", nargs="+", default=["func=1", "shift=1"],
                         help="ps by mode, hand-off SDC against the mode SDC")
     parser.add_argument("--openroad", default="openroad", help="reads the LEF, for the wrapper")
     parser.add_argument("--sta", default="sta", help="times the block's netlist")

@@ -11,23 +11,25 @@ README and in their run records.
 Views
 -----
 
-=========================  ===================================================
-View                       Contents and how it is made
-=========================  ===================================================
-``bluegill_csm.gds``       the merged layout: standard cells as instances of
-                           the kit's cells, the router's wires and vias, and
-                           each fakeram7_256x256 as an empty cell of that name
-                           with its outline only (see below)
-``bluegill_csm.lef``       abstract written from the final database, with
-                           every used layer blocked over the die, pins on the
-                           edges and the VDD and VSS straps on M9
-``bluegill_csm_slow.lib``  timing model at SS, 0.63 V, 100 C
-``bluegill_csm_fast.lib``  timing model at FF
-``bluegill_csm.v``         routed netlist, scan chains included
-``bluegill_csm.spef``      parasitics extracted from the routing
-``bluegill_csm.func.sdc``  functional mode constraints, stand-alone
-``bluegill_csm.shift.sdc`` scan shift constraints, stand-alone
-=========================  ===================================================
+===============================  ===================================================
+View                             Contents and how it is made
+===============================  ===================================================
+``bluegill_csm.gds``             the merged layout: standard cells as instances of
+                                 the kit's cells, the router's wires and vias, and
+                                 each fakeram7_256x256 as an empty cell of that name
+                                 with its outline only (see below)
+``bluegill_csm.lef``             abstract written from the final database, with
+                                 every used layer blocked over the die, pins on the
+                                 edges and the VDD and VSS straps on M9
+``bluegill_csm_slow.lib``        timing model at SS, 0.63 V, 100 C
+``bluegill_csm_fast.lib``        timing model at FF
+``bluegill_csm.v``               routed netlist, scan chains included
+``bluegill_csm.spef``            parasitics extracted from the routing
+``bluegill_csm.func.slow.sdc``   functional mode constraints at SS, stand-alone
+``bluegill_csm.func.fast.sdc``   functional mode constraints at FF, stand-alone
+``bluegill_csm.shift.slow.sdc``  scan shift constraints at SS, stand-alone
+``bluegill_csm.shift.fast.sdc``  scan shift constraints at FF, stand-alone
+===============================  ===================================================
 
 Each timing model is written in a session that loads only its own corner, so
 that the fast model never carries slow delays. The constraints used for the
@@ -37,32 +39,49 @@ these models that passes through an SRAM is an estimate.
 
 The project's SDCs take the port budgets from the mean clock arrival at the
 port registers, which a procedure of the sign-off installation computes once
-the tree is built. Chip integration does not have it, so the hand-off SDCs are
-written from the final timing session with each such call replaced by the
-register it picked, as ``-reference_pin`` of the input and output delays:
+the tree is built: each input and output delay counts from the clock arrival
+at the register nearest the mean, as ``-reference_pin``, a setup budget from
+that register's late arrival and a hold budget from its early one. Chip
+integration does not have the procedure, so each call is replaced by the
+register that it picks. The sign-off times one corner a session, and the
+procedure picks again in each: registers whose mean of early and late arrival
+lies equally near the mean can differ by 2 ps in the spread between the two,
+and in shift, where scan_en holds every clock gate open and the timer passes no
+clock edge through a gate, only a dozen registers have a clock and the two
+corners' picks lie 7 ps apart, with no register within 5 ps of both. So each
+mode has an SDC for each corner, written by ``make views`` in a session of the
+open timer that loads only that corner, the views' netlist and SPEF and the
+LEFs, as the sign-off and the view check time the block
+(``flow/bluegill_csm/views_sdc.tcl``). On the layout of R18:
 
-=====  ========  ==================================================  =================  =================
-Mode   Clock     Reference register (clock pin)                      SS: pin / mean     FF: pin / mean
-=====  ========  ==================================================  =================  =================
-func   core_clk  ``u_search.u_coarse.entry_key[244]$_DFFE_PP_``      223.3 / 223.4 ps   143.3 / 143.4 ps
-func   cfg_clk   ``u_axil.rdata_q[16]$_DFF_P_``                      205.5 / 204.5 ps   131.0 / 131.0 ps
-shift  core_clk  ``u_point_input.u_skid.ready_q$_DFF_P_``            213.8 / 212.8 ps   138.2 / 137.4 ps
-shift  cfg_clk   ``u_axil.write_phase$_DFFE_PP_``                    200.8 / 200.9 ps   130.1 / 130.2 ps
-=====  ========  ==================================================  =================  =================
+=====  ========  ======================================================  ============================================
+Mode   Clock     Reference register (clock pin), SS and FF               SS / FF: early, late (mean of the registers)
+=====  ========  ======================================================  ============================================
+func   core_clk  ``u_registers.g_table[13].g_byte[0].value[5]$_DFF_P_``  210.5, 247.9 (229.2) ps
+                 ``u_search.u_coarse.entry_bound[672]$_DFFE_PP_``        135.1, 155.7 (145.4) ps
+func   cfg_clk   ``u_axil.write_address[3]$_DFF_P_``                     194.0, 223.0 (208.5) ps
+                 ``u_axil.write_data[27]$_DFF_P_``                       119.7, 136.9 (128.3) ps
+shift  core_clk  ``u_point_input.u_skid.skid_valid$_DFF_P_``             207.7, 243.8 (222.9) ps
+                 ``u_grid_loader.match_busy$_DFFE_PP_``                  130.1, 150.2 (143.2) ps
+shift  cfg_clk   ``u_axil.irq_q$_DFF_P_``                                192.0, 218.6 (206.3) ps
+                 ``u_axil.awready_q$_DFF_P_``                            120.1, 136.4 (128.3) ps
+=====  ========  ======================================================  ============================================
 
-In shift mode scan_en holds every clock gate open, and OpenSTA then passes no
-clock edge through a gate, so the shift SDC refers to the nearest register
-behind no gate. The header of each hand-off SDC lists these arrivals.
+The header of each hand-off SDC lists its registers and arrivals. Up to
+release 1.3's R18 the hand-off had one SDC a mode, with one register for both
+corners picked in a session that loaded both; ``make check-views`` failed on
+R18's views by 1.76 ps in func at SS and 7.23 ps in shift at FF.
 
 ``make check-views`` reads the LEF and both Liberty models as a macro in a
 small wrapper, as a user would. It holds the 490 signal pins and their
 directions to the netlist and to the GDS labels, and the port timing (input
 setup and hold, clock to output) to the routed block with its SPEF. The
 largest difference was 0.48 ps at SS and 0.46 ps at FF (tolerance 2 ps). The
-hand-off SDCs time the block within 0.28 ps of the mode SDCs in func and
-0.00 ps in shift (tolerances 1 ps and 5 ps). ``make check-views-fault`` shows the check
-failing on a copy with one setup arc shifted by 20 ps and one pin direction
-flipped.
+hand-off SDCs of each mode and corner time the block with the same port
+slacks as the mode SDCs, to the 0.01 ps of the listing, on R18's layout
+(tolerance 1 ps in both modes). ``make check-views-fault`` shows the check
+failing on a copy with one setup arc shifted by 20 ps, one pin direction
+flipped and the shift SDCs of the two corners swapped.
 
 Time the model with propagated clocks. With ideal clocks the timer subtracts
 the model's clock-tree tables (178 to 287 ps at SS) from every check and arc.

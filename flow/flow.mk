@@ -93,13 +93,15 @@ $(LAYOUT_DIR)/$(LAYOUT_DESIGN).png: $(STAMPS)/picture.sum
 layout-clean:
 	rm -rf $(STAMPS) $(addprefix $(LAYOUT_DIR)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb 6_final.def 6_final.gds $(LAYOUT_DESIGN).png)
 
-# hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and the SDC of each mode
+# hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and the SDC of each mode and corner
 VIEWS_DIR ?= build/views
 # the layout that the views are written from; naming another one here leaves the stage rules alone
 VIEWS_LAYOUT ?= $(LAYOUT_DIR)
 # the timing models come from the functional SDC less its driving cells, which would otherwise count into every arc
 VIEW_SDC := $(WORK_DIR)/view.sdc
-# the SDC of each mode is written with the reference pins that the sign-off procedure chose, so that it stands alone
+# the SDC of each mode and corner is written with the reference registers that the sign-off procedure picks there,
+# so that it stands alone; the open timer makes that pick in a session of each corner, as the sign-off does
+# (flow/bluegill_csm/views_sdc.tcl)
 
 .PHONY: views
 views: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_LAYOUT)/6_final.gds
@@ -110,10 +112,14 @@ views: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_LAYOUT)/6_final.gds
 	        $(PNR) -no_splash -exit $(FLOW_SCRIPTS)/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	rm -f $(VIEWS_DIR)/*.sdc
 	for mode in func shift; do \
-	    LAYOUT_DIR=$(VIEWS_LAYOUT) VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
-	        $(PNR) -no_splash -exit $(FLOW_SCRIPTS)/views_sdc.tcl > $(LOGS)/views_$$mode.sdc.log 2>&1 \
-	        || { tail -20 $(LOGS)/views_$$mode.sdc.log; exit 1; }; \
+	    for corner in slow fast; do \
+	        LAYOUT_DIR=$(VIEWS_LAYOUT) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	            VIEW_HANDOFF=$(VIEWS_DIR)/$(LAYOUT_DESIGN).$$mode.$$corner.sdc \
+	            $(OPENROAD) -no_splash -threads 1 -exit $(FLOW_SCRIPTS)/views_sdc.tcl > $(LOGS)/views_$$mode.$$corner.sdc.log 2>&1 \
+	            || { tail -20 $(LOGS)/views_$$mode.$$corner.sdc.log; exit 1; }; \
+	    done; \
 	done
 	cp $(VIEWS_LAYOUT)/6_final.gds $(VIEWS_DIR)/$(LAYOUT_DESIGN).gds
 	ls -l $(VIEWS_DIR)

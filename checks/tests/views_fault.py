@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plant two faults in a copy of the hand-off views and require the view check to report both.
+"""Plant three faults in a copy of the hand-off views and require the view check to report each.
 
 Usage: views_fault.py --views build/views --out DIR -- VIEW CHECK COMMAND WORDS (without --views and --out)
 """
@@ -58,16 +58,22 @@ def main():
     if not command:
         parser.error("no view check command after --")
 
-    # the large views are linked and the two models copied, each with one fault
+    # the large views are linked and the two models copied, each with one fault; the shift SDCs of the two
+    # corners trade places, so that each corner's budgets count from the other corner's reference register
     faulty = os.path.join(args.out, "views")
     shutil.rmtree(faulty, ignore_errors=True)
     os.makedirs(faulty)
+    swapped = {f"{args.design}.shift.slow.sdc": f"{args.design}.shift.fast.sdc",
+               f"{args.design}.shift.fast.sdc": f"{args.design}.shift.slow.sdc"}
     for name in os.listdir(args.views):
-        source = os.path.abspath(os.path.join(args.views, name))
+        source = os.path.abspath(os.path.join(args.views, swapped.get(name, name)))
         if name.endswith(".lib"):
             shutil.copy(source, os.path.join(faulty, name))
         else:
             os.symlink(source, os.path.join(faulty, name))
+    missing = [name for name in swapped if not os.path.exists(os.path.join(args.views, name))]
+    if missing:
+        sys.exit(f"views_fault: no {', '.join(missing)} in {args.views}")
     slow = os.path.join(faulty, f"{args.design}_slow.lib")
     fast = os.path.join(faulty, f"{args.design}_fast.lib")
     with open(slow) as handle:
@@ -78,7 +84,8 @@ def main():
         text = flip_direction(handle.read(), "irq")
     with open(fast, "w") as handle:
         handle.write(text)
-    print(f"faults: point_valid setup raised by {SHIFT_PS:g} ps in {slow}; irq made an input in {fast}")
+    print(f"faults: point_valid setup raised by {SHIFT_PS:g} ps in {slow}; irq made an input in {fast}; "
+          "the shift SDCs of the two corners swapped")
 
     run = subprocess.run(command + ["--views", faulty, "--out", os.path.join(args.out, "check")],
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -88,6 +95,7 @@ def main():
         "shifted setup arc": r"miss: slow: point_valid input setup on core_clk: model [\d.]+ ps, block [\d.]+ ps "
                              r"\(\+(19|20|21)\.\d\)",
         "flipped direction": r"miss: pins: irq is input in the fast Liberty and output in the netlist",
+        "swapped shift SDC": r"miss: sdc shift (slow|fast): \S+ \S+ slack [-\d.]+ ps against [-\d.]+ ps with the mode SDC",
     }
     found = 0
     for name, pattern in expected.items():

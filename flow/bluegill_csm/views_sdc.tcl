@@ -1,106 +1,73 @@
 source [file join [file dirname [info script]] config.tcl]
 
-# both corners in one session, so that each clock's reference register is the one nearest its mean arrival at both
+# The hand-off SDC of one mode at one corner, written in the open timer as the sign-off and chip integration
+# time the block: the views' netlist and parasitics, the LEFs that tell the SRAMs from registers, and the mode's
+# SDC, which sources a procedure of the sign-off installation that chip integration does not have. That
+# procedure picks again in each session the register whose clock arrives nearest the mean, and port budgets
+# count from that register: a setup budget from its late arrival and a hold budget from its early one. The
+# sign-off times one corner a session, and its pick moves between corners: in shift, where only a dozen
+# registers outside the clock gates have a clock, the two corners' picks lie 7 ps apart, and no one register
+# came within 5 ps of both. So each mode has an SDC for each corner, with the procedure's calls replaced by
+# the register that it picks there, and the rest of the file kept as written.
+#
+# The router's variant of the procedure counts the SRAMs, leaves the lockup latch out and sees the registers
+# behind the clock gates in shift, and its clock arrivals read about 0.06 ps off the open timer's; among the
+# thousands of registers near the mean its pick then changed, and with it the late arrival by 1.6 ps.
 set view_mode $::env(VIEW_MODE)
+set view_corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set source_sdc constraints/$design.$view_mode.sdc
-file mkdir $views_dir
+set handoff $::env(VIEW_HANDOFF)
 
-load_stage $layout_dir/6_final.odb
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [dict get $corner_libs $view_corner] {
+    read_liberty $lib
+}
+read_verilog $views_dir/$design.v
+link_design $design
+read_spef $views_dir/$design.spef
 set ::clock_tree_built 1
-set_wire_parasitics
-extract_parasitics -for_timing -ext_model_file $rc_rules
-read_constraints $source_sdc
+# the open timer's with_output_to_variable runs its body in a frame of its own and keeps any error to itself,
+# so the messages are caught here, and a warning (a name that matches nothing) or an error stops the session
+sta::redirect_string_begin
+set failed [catch {read_sdc $source_sdc} problem]
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+if {$failed} {
+    error "$source_sdc: $problem"
+}
+if {[regexp -all -line {^\[WARNING STA-\d+\]} $messages]} {
+    error "$source_sdc: warnings while reading the constraints"
+}
 set_propagated_clock [all_clocks]
 
-# midway between the early and late rising arrival of the clock at a register's clock pin
-proc clock_arrival {clock pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
-        error "no rising arrival of $clock at [get_full_name $pin] in the $corner corner"
-    }
-    expr {($early + $late) / 2}
-}
-
-proc behind_clock_gate {iterm} {
-    set net [$iterm getNet]
-    while {[$net getBTermCount] == 0} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 1
-        }
-        set inst [$driver getInst]
-        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-            return 1
-        }
-        set net [[$inst getFirstInput] getNet]
-    }
-    return 0
-}
-
-# the register nearest the mean of those clocked through buffers and inverters alone, with that mean at each corner
-proc ungated_reference {clock} {
-    global corner_libs
-    set block [ord::get_db_block]
-    set arrivals {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set iterm [$block findITerm [get_full_name $pin]]
-        if {[[[$iterm getInst] getMaster] isBlock] || [behind_clock_gate $iterm]} {
-            continue
-        }
-        set values [lmap corner [dict keys $corner_libs] { clock_arrival $clock $pin $corner }]
-        dict set arrivals [get_full_name $pin] $values
-    }
-    if {![dict size $arrivals]} {
-        error "every $clock register is behind a clock gate"
-    }
-    set means {}
-    for {set index 0} {$index < [dict size $corner_libs]} {incr index} {
-        lappend means [expr {[tcl::mathop::+ {*}[lmap values [dict values $arrivals] { lindex $values $index }]] \
-            / [dict size $arrivals]}]
-    }
-    set ranked {}
-    dict for {pin values} $arrivals {
-        set off [tcl::mathfunc::max {*}[lmap value $values mean $means { expr {abs($value - $mean)} }]]
-        lappend ranked [list $off $pin]
-    }
-    list [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1] $means
-}
-
-# In shift, scan_en holds every clock gate open, and OpenSTA (the sign-off's timer) then passes no rising edge
-# through a gate, so gated registers have no clock arrival there. The shift SDC counts from the ungated registers.
-set ungated_only [expr {$view_mode eq "shift"}]
-
-# reference pin of each clock, with its arrival and the registers' mean at each corner
+# the register that the procedure picks for each clock, with its arrivals
 set notes {}
 set references {}
 foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
-    if {$ungated_only} {
-        lassign [ungated_reference $clock] pin means
-        set kind "ungated $clock registers"
-    } else {
-        set words [at_mean_arrival $clock]
-        if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
-            error "$clock has no reference register ($words): is the clock tree in the database?"
-        }
-        set pin [get_full_name [lindex $words 3]]
-        set means [lmap corner [dict keys $corner_libs] { mean_clock_arrival $clock $corner }]
-        set kind "$clock registers"
+    set words [at_mean_arrival $clock]
+    if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+        error "$clock has no reference register ($words): is the clock tree in the layout?"
+    }
+    set pin [get_full_name [lindex $words 3]]
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+        error "no rising arrival of $clock at $pin"
     }
     dict set references $clock $pin
     lappend notes "# $clock: port delays count from the clock arrival at $pin"
-    foreach corner [dict keys $corner_libs] mean $means {
-        lappend notes [format "#   %s corner: %.1f ps there, mean of the %s %.1f ps" \
-            $corner [clock_arrival $clock [get_pins $pin] $corner] $kind $mean]
-    }
+    lappend notes [format "#   %s corner: early %.1f ps, late %.1f ps there; mean of the registers %.1f ps" \
+        $view_corner $early $late [mean_clock_arrival $clock]]
 }
 
-# The mode's SDC sources a procedure of the sign-off installation, which chip integration does not have. The procedure's
-# calls are replaced by the reference pins chosen here, and the rest of the file is kept as written.
 set channel [open $source_sdc]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
-set output [list "# written by flow/$design/views_sdc.tcl from $source_sdc on the routed layout" {*}$notes ""]
+set output [list "# written by flow/$design/views_sdc.tcl from $source_sdc and the routed layout's views," \
+    "# for the $view_mode mode at the $view_corner corner" {*}$notes ""]
 foreach line $lines {
     if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
         continue
@@ -117,10 +84,9 @@ foreach line $lines {
     }
     lappend output $line
 }
-
-set handoff $views_dir/$design.$view_mode.sdc
-set channel [open $handoff w]
+set channel [open $handoff.tmp w]
 puts $channel [join $output \n]
 close $channel
+file rename -force $handoff.tmp $handoff
 puts "wrote $handoff"
 puts [join $notes \n]
