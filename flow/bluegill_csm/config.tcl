@@ -98,7 +98,13 @@ set spare_cells {
 }
 
 # clock tree and repair, in ps
-set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+# The ungated trunk switches every cycle, also in idle. With BUFx12f among the leaf drivers the tree builder sized
+# the drivers of the clock-gate clusters by load and put 25 BUFx12f there (17 uW each at TT against 5 to 9 for
+# the smaller ones), so its trunk drew 1.02 mW (R18). The long trunk nets take BUFx12f as tree buffers and the
+# leaves and gate clusters the smaller cells: the trunk then drew 0.78 mW at tree time on R18's placement, and
+# the tree arrived 2 ps earlier (run record R19).
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_tree_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set gated_root_buffer BUFx6f_ASAP7_75t_SL
 set clock_estimate_layer M5

@@ -24,7 +24,7 @@ foreach {iterm net} [macro_clock_pins] {
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew \
-    -max_slew $tree_slew -sink_clustering_size $sink_cluster_size
+    -max_slew $tree_slew -sink_clustering_size $sink_cluster_size -tree_buf $clock_tree_buffer
 
 # the tree builder puts its root buffer after every clock gate too, where a gate's own drive and a smaller
 # buffer serve the few leaf buffers below it; the root buffer's internal power switches with every open cycle
@@ -173,6 +173,59 @@ dict for {clock mean} $clock_means {
     }
     puts [format "%s: %d buffers ahead of its tree, for %.1f ps against %.1f ps" $clock $count $mean $latest]
 }
+
+# Registers outside the clock gates hang on leaf nets of the ungated tree, where the gated registers wait for
+# their gate and the buffers below it, so they come early against the mean; among them are the port control
+# registers, and the port budgets count from the mean arrival. A leaf net that drives only registers gets a
+# balance buffer ahead of them for each whole step of balance_buffer_delay by which their mean arrival is early,
+# rounded to the nearest step.
+estimate_parasitics -placement
+set aligned 0
+foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
+    set mean [register_clock_mean $clock $clock_balance_corner]
+    set port [$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
+    foreach net [tree_nets [$port getNet]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+        if {![llength $loads] || [llength [lmap iterm $loads { expr {[regexp {^(DFF|SDF)} \
+                [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm} }]]} {
+            continue
+        }
+        set arrivals [lmap iterm $loads { pin_arrival [get_pins [pin_name $iterm]] $clock_balance_corner }]
+        if {{} in $arrivals} {
+            continue
+        }
+        set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set count [expr {int(round($early / $balance_buffer_delay))}]
+        if {$count < 1} {
+            continue
+        }
+        set box [[$driver getInst] getBBox]
+        set from $net
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set name [$net getName]_aligned_$stage
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] ${name}_buffer]
+            set next [odb::dbNet_create $block $name]
+            $next setSigType CLOCK
+            [$buffer getFirstInput] connect $from
+            [$buffer getFirstOutput] connect $next
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            set from $next
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $from
+        }
+        incr aligned
+        puts [format "%s: %d registers on %s, %.1f ps early against the %s mean %.1f ps, %d balance buffers" \
+            $clock [llength $loads] [$net getName] $early $clock $mean $count]
+    }
+}
+puts "$aligned leaf nets of ungated registers aligned"
 
 global_connect
 detailed_placement
