@@ -47,25 +47,26 @@ register that it picks. The sign-off times one corner a session, and the
 procedure picks again in each: registers whose mean of early and late arrival
 lies equally near the mean can differ by 2 ps in the spread between the two,
 and in shift, where scan_en holds every clock gate open and the timer passes no
-clock edge through a gate, only a dozen registers have a clock and the two
-corners' picks lie 7 ps apart, with no register within 5 ps of both. So each
+clock edge through a gate, only a dozen registers have a clock, and on R18's
+layout the two corners' picks lay 7 ps apart, with no register within 5 ps of
+both. So each
 mode has an SDC for each corner, written by ``make views`` in a session of the
 open timer that loads only that corner, the views' netlist and SPEF and the
 LEFs, as the sign-off and the view check time the block
-(``flow/bluegill_csm/views_sdc.tcl``). On the layout of R18:
+(``flow/bluegill_csm/views_sdc.tcl``). On the layout of R19:
 
-=====  ========  ======================================================  ============================================
-Mode   Clock     Reference register (clock pin), SS and FF               SS / FF: early, late (mean of the registers)
-=====  ========  ======================================================  ============================================
-func   core_clk  ``u_registers.g_table[13].g_byte[0].value[5]$_DFF_P_``  210.5, 247.9 (229.2) ps
-                 ``u_search.u_coarse.entry_bound[672]$_DFFE_PP_``        135.1, 155.7 (145.4) ps
-func   cfg_clk   ``u_axil.write_address[3]$_DFF_P_``                     194.0, 223.0 (208.5) ps
-                 ``u_axil.write_data[27]$_DFF_P_``                       119.7, 136.9 (128.3) ps
-shift  core_clk  ``u_point_input.u_skid.skid_valid$_DFF_P_``             207.7, 243.8 (222.9) ps
-                 ``u_grid_loader.match_busy$_DFFE_PP_``                  130.1, 150.2 (143.2) ps
-shift  cfg_clk   ``u_axil.irq_q$_DFF_P_``                                192.0, 218.6 (206.3) ps
-                 ``u_axil.awready_q$_DFF_P_``                            120.1, 136.4 (128.3) ps
-=====  ========  ======================================================  ============================================
+=====  ========  ===============================================  ============================================
+Mode   Clock     Reference register (clock pin), SS and FF        SS / FF: early, late (mean of the registers)
+=====  ========  ===============================================  ============================================
+func   core_clk  ``u_rotator.g_out[7].y_value[5]$_DFF_P_``        206.9, 243.5 (225.2) ps
+                 ``u_point_input.g_slot[14].y_value[4]$_DFF_P_``  134.0, 155.7 (144.8) ps
+func   cfg_clk   ``u_axil.rdata_q[30]$_DFF_P_``                   182.6, 210.0 (196.7) ps
+                 ``u_axil.write_data[0]$_DFF_P_``                 117.8, 134.6 (126.2) ps
+shift  core_clk  ``u_lookup.u_feed.odd_cycle$_DFF_P_``            203.2, 239.2 (221.1) ps
+                 ``u_grid_loader.match_go$_SDFF_PP0_``            134.4, 156.5 (145.5) ps
+shift  cfg_clk   ``u_axil.bvalid_q$_DFFE_PP_``                    178.7, 205.4 (192.3) ps
+                 ``u_axil.bvalid_q$_DFFE_PP_``                    117.4, 134.5 (126.2) ps
+=====  ========  ===============================================  ============================================
 
 The header of each hand-off SDC lists its registers and arrivals. Up to
 release 1.3's R18 the hand-off had one SDC a mode, with one register for both
@@ -76,9 +77,9 @@ R18's views by 1.76 ps in func at SS and 7.23 ps in shift at FF.
 small wrapper, as a user would. It holds the 490 signal pins and their
 directions to the netlist and to the GDS labels, and the port timing (input
 setup and hold, clock to output) to the routed block with its SPEF. The
-largest difference was 0.48 ps at SS and 0.46 ps at FF (tolerance 2 ps). The
+largest difference was 0.66 ps at SS and 0.50 ps at FF on R19's views (tolerance 2 ps). The
 hand-off SDCs of each mode and corner time the block with the same port
-slacks as the mode SDCs, to the 0.01 ps of the listing, on R18's layout
+slacks as the mode SDCs, to the 0.01 ps of the listing, on R19's layout
 (tolerance 1 ps in both modes). ``make check-views-fault`` shows the check
 failing on a copy with one setup arc shifted by 20 ps, one pin direction
 flipped and the shift SDCs of the two corners swapped.

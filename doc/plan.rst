@@ -401,7 +401,16 @@ reset synchronizers and the port control). In run R12 the ungated tree draws
 0.88 mW of the 1.37 mW idle cell power. Closing it would take a second gate
 level, which finding R7 excluded. The tree builder's root buffer after each
 register gate is a BUFx6f rather than the BUFx16f at the port, since a gate's
-subtree needs little drive and the buffer switches in every open cycle.
+subtree needs little drive and the buffer switches in every open cycle. For
+the same reason BUFx12f serves only as the tree buffer of the long trunk nets,
+and the drivers of the clock-gate clusters and of the register leaves are
+BUFx8, BUFx6f or BUFx4f: given BUFx12f for the leaves, the tree builder sized
+them by load and put 25 of them on gate clusters, and the trunk drew 1.02 mW
+(R18) against 0.78 mW now (run record R19). The ungated registers hang on leaf
+nets of that trunk and miss a gate's delay, so each leaf net that drives only
+registers gets an 18 ps balance buffer for each whole step by which they come
+early against the mean; the port control registers are among them, and the
+port budgets count from the mean.
 
 Spare cells
 -----------

@@ -21,9 +21,10 @@ R15    e4ec935   sign-off     +42.1 ps  0        +15.3 ps  0         0          
 R16    53ae5b2   release      stopped   -        -         -         -          -
 R17    33a3c50   release      +42.1 ps  0        +15.3 ps  0         0          8,141 um2
 R18    87984c4   sign-off     +57.4 ps  0        +15.8 ps  0         0          8,149 um2
+R19    a5dfee7   sign-off     +60.9 ps  0        +15.6 ps  0         0          8,137 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
-WNS and hold of R03, R05, R07, R08 and R10 to R18 are the sign-off's, with extracted parasitics and 5%
+WNS and hold of R03, R05, R07, R08 and R10 to R19 are the sign-off's, with extracted parasitics and 5%
 OCV; R02 and R06 are the flow's own. DRC counts markers beyond the stock rules
 in the sampled windows. Records: ``r01_first_synthesis.rst``,
 ``r02_first_layout.rst``, ``r03_first_signoff.rst``, ``r05_second_signoff.rst``,
@@ -33,4 +34,6 @@ release 1.1, R10 failed on one electrical item), ``r13_release.rst`` (release
 1.1), ``r14_spares_and_eco.rst`` (R14, the 1.2 base with spare cells, and R15,
 release 1.2 by a metal-only change, with the trial that failed equivalence),
 ``r16_release.rst`` (R16, stopped on the SRAM model, and R17: release 1.2),
-``r18_release13.rst`` (R18: release 1.3, with the clock tree trace, trial layouts T0 to T8 and the scan chains).
+``r18_release13.rst`` (R18: release 1.3, with the clock tree trace, trial layouts T0 to T8 and the scan chains),
+``r19_release13.rst`` (R19: release 1.3 with the clock trunk's power recovered, trial layouts P1 to
+P11, and the hand-off SDC of each corner).

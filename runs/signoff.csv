@@ -8,17 +8,17 @@ bluegill_csm,bench_partial_end_ns,76131
 bluegill_csm,bench_partial_start_ns,5018
 bluegill_csm,bench_workload_end_ns,76557
 bluegill_csm,bench_workload_start_ns,11035
-bluegill_csm,cell_area_um2,8148.57
+bluegill_csm,cell_area_um2,8137.21
 bluegill_csm,core_area_um2,66348.3
 bluegill_csm,die_area_um2,68625.1
 bluegill_csm,die_aspect,1.4
 bluegill_csm,excepted_endpoints,4060
 bluegill_csm,exceptions,7
-bluegill_csm,hold_slack_ns,0.015824
+bluegill_csm,hold_slack_ns,0.015591
 bluegill_csm,max_delays_ns,8.443
 bluegill_csm,period_ns,0.943
-bluegill_csm,power_mw,56.697
-bluegill_csm,setup_slack_ns,0.057352
+bluegill_csm,power_mw,56.3921
+bluegill_csm,setup_slack_ns,0.060938
 bluegill_csm,synth_cells,41916
 bluegill_csm,timed_endpoints,38535
-bluegill_csm,wire_length_um,747410
+bluegill_csm,wire_length_um,745864
