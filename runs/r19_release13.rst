@@ -239,9 +239,9 @@ No draw found a marker beyond the rules that stock blocks break too. Of the
 Not run
 -------
 
-* The release run from a clean checkout of the final commit is recorded
-  separately, after this record.
-* DRC on the 476 windows that no draw reached.
+* The release run from a clean checkout is recorded in ``r20_release.rst``,
+  with the DRC draws of seeds 3 to 6.
+* DRC on the windows that no draw reached (see ``r20_release.rst``).
 * The sign-off's wider port figure (17.5 ps) was not brought back to R18's:
   aligning gated registers would put balance buffers below the gates, and no
   layout of that was tried.

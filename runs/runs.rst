@@ -22,9 +22,10 @@ R16    53ae5b2   release      stopped   -        -         -         -          
 R17    33a3c50   release      +42.1 ps  0        +15.3 ps  0         0          8,141 um2
 R18    87984c4   sign-off     +57.4 ps  0        +15.8 ps  0         0          8,149 um2
 R19    a5dfee7   sign-off     +60.9 ps  0        +15.6 ps  0         0          8,137 um2
+R20    8525d12   release      +60.9 ps  0        +15.6 ps  0         0          8,137 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
-WNS and hold of R03, R05, R07, R08 and R10 to R19 are the sign-off's, with extracted parasitics and 5%
+WNS and hold of R03, R05, R07, R08 and R10 to R20 are the sign-off's, with extracted parasitics and 5%
 OCV; R02 and R06 are the flow's own. DRC counts markers beyond the stock rules
 in the sampled windows. Records: ``r01_first_synthesis.rst``,
 ``r02_first_layout.rst``, ``r03_first_signoff.rst``, ``r05_second_signoff.rst``,
@@ -36,4 +37,5 @@ release 1.2 by a metal-only change, with the trial that failed equivalence),
 ``r16_release.rst`` (R16, stopped on the SRAM model, and R17: release 1.2),
 ``r18_release13.rst`` (R18: release 1.3, with the clock tree trace, trial layouts T0 to T8 and the scan chains),
 ``r19_release13.rst`` (R19: release 1.3 with the clock trunk's power recovered, trial layouts P1 to
-P11, and the hand-off SDC of each corner).
+P11, and the hand-off SDC of each corner), ``r20_release.rst`` (R20: release 1.3 from a clean
+checkout, with DRC draws on its layout).

@@ -11,7 +11,10 @@ The block is **signed off** at release 1.3: the whole sign-off run R19 (`make si
 are recorded in `runs/signoff.csv`. The `signoff` command installed on the machine is the project's
 sign-off and is needed to judge the block; only SIGNOFF PASS counts. The run records are
 `runs/r18_release13.rst` (the release's function, tree trace, scan chains and spares) and
-`runs/r19_release13.rst` (the clock trunk's power and the hand-off SDCs).
+`runs/r19_release13.rst` (the clock trunk's power and the hand-off SDCs). The release run R20
+(`runs/r20_release.rst`) repeated it from a clean checkout of commit 8525d12 with an empty build
+folder: `make signoff` gave SIGNOFF PASS with 29 checks (lock and record among them) and a
+byte-equal layout, and `signoff run signoff/bluegill_csm.toml --release` passed with 29 checks.
 
 Release 1.3 is release 1.2's function laid out anew from `rtl/`: the SRAM clock enables of 1.2
 (each SRAM clock gate's enable is ce & ~core_reset, design review G1) are in the sources, the clock
@@ -44,7 +47,7 @@ derived in `doc/plan.rst`.
 
 Figures of 1.3 come from the sign-off run R19 on commit a5dfee7 and the project's own checks in the
 same clone (`make signoff`), power from `make check-power` there, and DRC from R19's own draw and
-further seeds on the same layout. Release 1.2's figures are R15's (commit e4ec935) and 1.1's R12's
+six further seeds on the same layout; the release run R20 repeated every figure. Release 1.2's figures are R15's (commit e4ec935) and 1.1's R12's
 (commit ca200ee). Power is at TT with the testbench's own activity, with the SRAM read-outs
 detached (`doc/power_table.rst`, written from R19's `make check-power` on layout md5 743545ee).
 
@@ -66,7 +69,7 @@ detached (`doc/power_table.rst`, written from R19's `make check-power` on layout
 | Outline | about 1.4:1, 53% starting | 1.400:1, 52.6% | same | same |
 | Static IR drop per rail, SRAMs at 3 mW | at most 3% | 0.54% VDD, 0.47% VSS | 0.44% | 0.43% |
 | Layers | signals M1-M7, M8-M9 power | met | met | met |
-| DRC | no class beyond a stock block's | none in the 237 windows of R19's draw and seeds 1 and 2 | none in 235 | none in 337 |
+| DRC | no class beyond a stock block's | none in the 337 windows of R19's draw and seeds 1 to 6 | none in 235 | none in 337 |
 | LVS | clean | clean, SRAMs as black boxes | clean | clean |
 | Scan | full scan, 8 chains | 8 chains of 1,018 to 1,019 shift and capture | 7 of about 1,150 and one of 101 | same as 1.2 |
 | Spares | an island within 45 um of every register and SRAM clock gate | 34.6 um, 19.1 um; 60 islands on 60 sites | 34.6 um, 19.1 um; about 52 sites | none |
@@ -114,14 +117,14 @@ layout, md5 743545ee). Short excerpts of the sign-off reports are committed with
   (`make prove-rotator-217`).
 * Clock gating, Vt mix, utilization, insertion and skew, four-state, scan shift and capture, hold
   buffers, spares, power and the views pass the project's own checks on R19's layout.
+* `.ci/run` passed 7 of 7 steps on a clean clone of commit 8525d12 with an empty HOME (about
+  10 minutes).
 
 ## Open items
 
-* The release run from a clean checkout of the final commit (`make signoff`, then
-  `signoff run signoff/bluegill_csm.toml --release`) is not yet made at this commit.
-* DRC was drawn on 237 of the die's 713 windows (R19's own draw and seeds 1 and 2, each 143
-  windows); of the 569 windows that hold signal wires, 346 were never drawn
-  (`scripts/drc_windows.py --all-nets`).
+* DRC was drawn on 337 of the die's 713 windows (R19's own draw and seeds 1 to 6, each 143
+  windows, `runs/r20_drc_windows.txt`); of the 569 windows that hold signal wires, 262 were never
+  drawn (`scripts/drc_windows.py --all-nets`).
 * The sign-off's port figure (412 registers that meet the ports) rose from R18's 10.6 ps to 17.5 ps
   (limit 47.2 ps): lane input registers behind clock gates come early. The alignment of R19 covers
   the ungated registers only, which brought the own check's 397 interface registers to 9.7 ps.
