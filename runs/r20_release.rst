@@ -50,7 +50,7 @@ DRC coverage
 The sign-off's deck draws 143 of the die's 713 windows of 10 um. On a copy of
 R19's layout folder (the release layout) further draws ran beside the other
 runs, each ``signoff run signoff/bluegill_csm.toml -D layout=COPY --only drc
---seed N -j 3 --out OWN_FOLDER``, two at a time (``r20_drc_windows.txt``,
+--seed N -j 3 --out OWN_FOLDER``, two at a time (seed 7 at ``-j 2``) (``r20_drc_windows.txt``,
 written by ``scripts/drc_windows.py --all-nets``):
 
 =================  =======  ===========  =====================  =====================
@@ -63,14 +63,16 @@ seed 3             143      29           0                      266
 seed 4             143      24           0                      290
 seed 5             143      28           0                      318
 seed 6             143      19           0                      337
+seed 7             143      15           0                      352
 =================  =======  ===========  =====================  =====================
 
 R20's own draw took the same 143 windows as R19's. Of the 569 windows that hold
-signal wires, 307 were checked by at least one draw and 262 never.
+signal wires, 320 were checked by at least one draw and 249 never. Seed 7
+ran at two jobs, after the release run's sign-off.
 
 Not run
 -------
 
-* DRC on the 376 windows that no draw reached, 262 of them with signal wires.
+* DRC on the 361 windows that no draw reached, 249 of them with signal wires.
 * The earlier releases were not rebuilt again at this commit; release 1.3's
   R18 rebuilt 1.2, its base, 1.1 and 1.0 byte-equal to their records.

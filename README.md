@@ -47,7 +47,7 @@ derived in `doc/plan.rst`.
 
 Figures of 1.3 come from the sign-off run R19 on commit a5dfee7 and the project's own checks in the
 same clone (`make signoff`), power from `make check-power` there, and DRC from R19's own draw and
-six further seeds on the same layout; the release run R20 repeated every figure. Release 1.2's figures are R15's (commit e4ec935) and 1.1's R12's
+seven further seeds on the same layout; the release run R20 repeated every figure. Release 1.2's figures are R15's (commit e4ec935) and 1.1's R12's
 (commit ca200ee). Power is at TT with the testbench's own activity, with the SRAM read-outs
 detached (`doc/power_table.rst`, written from R19's `make check-power` on layout md5 743545ee).
 
@@ -69,7 +69,7 @@ detached (`doc/power_table.rst`, written from R19's `make check-power` on layout
 | Outline | about 1.4:1, 53% starting | 1.400:1, 52.6% | same | same |
 | Static IR drop per rail, SRAMs at 3 mW | at most 3% | 0.54% VDD, 0.47% VSS | 0.44% | 0.43% |
 | Layers | signals M1-M7, M8-M9 power | met | met | met |
-| DRC | no class beyond a stock block's | none in the 337 windows of R19's draw and seeds 1 to 6 | none in 235 | none in 337 |
+| DRC | no class beyond a stock block's | none in the 352 windows of R19's draw and seeds 1 to 7 | none in 235 | none in 337 |
 | LVS | clean | clean, SRAMs as black boxes | clean | clean |
 | Scan | full scan, 8 chains | 8 chains of 1,018 to 1,019 shift and capture | 7 of about 1,150 and one of 101 | same as 1.2 |
 | Spares | an island within 45 um of every register and SRAM clock gate | 34.6 um, 19.1 um; 60 islands on 60 sites | 34.6 um, 19.1 um; about 52 sites | none |
@@ -122,8 +122,8 @@ layout, md5 743545ee). Short excerpts of the sign-off reports are committed with
 
 ## Open items
 
-* DRC was drawn on 337 of the die's 713 windows (R19's own draw and seeds 1 to 6, each 143
-  windows, `runs/r20_drc_windows.txt`); of the 569 windows that hold signal wires, 262 were never
+* DRC was drawn on 352 of the die's 713 windows (R19's own draw and seeds 1 to 7, each 143
+  windows, `runs/r20_drc_windows.txt`); of the 569 windows that hold signal wires, 249 were never
   drawn (`scripts/drc_windows.py --all-nets`).
 * The sign-off's port figure (412 registers that meet the ports) rose from R18's 10.6 ps to 17.5 ps
   (limit 47.2 ps): lane input registers behind clock gates come early. The alignment of R19 covers
