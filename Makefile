@@ -1,11 +1,15 @@
-DESIGN := bluegill_csm
+# speed grade: empty for the 1.06 GHz grade (bluegill_csm), 1200 for the 1.2 GHz grade (bluegill_csm_1200)
+GRADE ?=
+TOP := bluegill_csm
+DESIGN := $(TOP)$(if $(GRADE),_$(GRADE))
+DESIGN_JSON := $(if $(GRADE),designs/$(DESIGN).json,design.json)
 BUILD := build/$(DESIGN)
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME PLATFORM_DIR
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CLOCKS := core_clk cfg_clk
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
@@ -15,6 +19,12 @@ SIGNOFF_JOBS ?=
 SIGNOFF_FLAGS ?=
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS)
 export FUNC_SDC SHIFT_SDC
+
+# a grade's own options: layout settings, folders and the targets of the project's checks
+ifneq ($(GRADE),)
+include designs/$(DESIGN).mk
+endif
+LAYOUT_LEVEL := $(DESIGN)
 
 # slow corner libraries
 # LVT comes first and alone gives the flops, SLVT adds faster logic, and the SRAM comes last
@@ -66,7 +76,7 @@ eqcheck: eqcheck-synth eqcheck-place
 
 # own checks
 CHECK_PLACED = $(PYTHON) scripts/check_placed.py --lef $(LAYOUT_LEFS) --netlist $(BUILD)/1_synth.v \
-    --settings flow/$(DESIGN)/config.tcl --require-scan --spare-pattern 'spare_*'
+    --settings flow/$(TOP)/config.tcl --require-scan --spare-pattern 'spare_*'
 
 checks: $(BUILD)/3_place.def $(BUILD)/1_synth.v
 	$(CHECK_PLACED) --def $(BUILD)/3_place.def

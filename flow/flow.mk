@@ -2,10 +2,14 @@
 # each stage reruns only when the hashes of its inputs change
 
 LAYOUT_DESIGN ?= bluegill_csm
-LAYOUT_DIR ?= build/$(LAYOUT_DESIGN)
-WORK_DIR ?= build/back/$(LAYOUT_DESIGN)
+# the sign-off level, which names the folders and the constraints: the design, or one of its speed grades
+LAYOUT_LEVEL ?= $(LAYOUT_DESIGN)
+LAYOUT_DIR ?= build/$(LAYOUT_LEVEL)
+WORK_DIR ?= build/back/$(LAYOUT_LEVEL)
 NETLIST ?= $(LAYOUT_DIR)/1_synth.v
-FUNC_SDC ?= constraints/$(LAYOUT_DESIGN).func.sdc
+FUNC_SDC ?= constraints/$(LAYOUT_LEVEL).func.sdc
+# settings of a speed grade, read after the design's own
+GRADE_SETTINGS ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_THREADS ?= 4
 OPENROAD ?= openroad
@@ -13,10 +17,10 @@ PYTHON ?= python3
 # cells that the layout picture marks beside the spare islands (regular expressions)
 PICTURE_MARKS ?=
 KLAYOUT ?= klayout
-export LAYOUT_DIR WORK_DIR NETLIST FUNC_SDC PLATFORM_DIR LAYOUT_THREADS
+export LAYOUT_DIR WORK_DIR NETLIST FUNC_SDC PLATFORM_DIR LAYOUT_THREADS GRADE_SETTINGS
 
 FLOW_SCRIPTS := flow/$(LAYOUT_DESIGN)
-FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) $(FLOW_SCRIPTS)/config.tcl
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) $(FLOW_SCRIPTS)/config.tcl $(GRADE_SETTINGS)
 STAMPS := $(WORK_DIR)/stamps
 LOGS := $(WORK_DIR)/logs
 

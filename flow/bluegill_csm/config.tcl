@@ -154,3 +154,8 @@ set supply_volts 0.63
 set drop_limit_pct 3.0
 set macro_power_w 0.003
 
+
+# a speed grade's own settings
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

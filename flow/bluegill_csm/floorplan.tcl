@@ -54,6 +54,11 @@ foreach {west east} {0 1 2 3 4 5 6 7} {
     puts [format "banks %d and %d: %.0f um2 of logic, channel of %.1f um" $west $east $logic $channel]
     set bank_channel [expr {max($bank_channel, $channel)}]
 }
+# a grade that replaces another keeps that grade's channels, and with them its SRAM places
+if {[info exists fixed_bank_channel]} {
+    puts [format "bank channel fixed at %.1f um" $fixed_bank_channel]
+    set bank_channel $fixed_bank_channel
+}
 
 # outline
 # the north row is mirrored in y, so its M4 pins meet the tracks only where the core is 4 rows past a multiple of 8
@@ -61,6 +66,9 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set height [expr {sqrt($core_area / $aspect_ratio)}]
 set height [expr {max($height, 2 * $macro_height + $channel_min)}]
 set rows [expr {int(ceil($height / $row_height))}]
+if {[info exists fixed_core]} {
+    set rows [lindex $fixed_core 1]
+}
 while {$rows % 8 != 4} {
     incr rows
 }
@@ -68,6 +76,9 @@ set height [expr {$rows * $row_height}]
 # the die, margins included, keeps the 1.4:1 outline after the rows are rounded up
 set die_width [expr {$aspect_ratio * ($height + 2 * $core_margin)}]
 set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+if {[info exists fixed_core]} {
+    set sites [lindex $fixed_core 0]
+}
 set needed [expr {5 * $macro_width + 2 * $bank_channel + $channel_min}]
 if {$sites * $site_width < $needed} {
     puts "widening the core to $needed um for the channels"
@@ -145,6 +156,36 @@ if {[llength $loose]} {
 }
 # pins kept apart, so that the grid bus does not crowd the routes at the north edge
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance $pin_spacing
+
+# a grade that replaces another takes that grade's pins from a table: name, layer and box in database units
+if {[info exists pin_table]} {
+    set tech [[ord::get_db] getTech]
+    set channel [open $pin_table]
+    set moved 0
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line]} {
+            continue
+        }
+        lassign $line name layer_name x1 y1 x2 y2
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+            error "$pin_table: no port $name"
+        }
+        foreach pin [$port getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+        $pin setPlacementStatus PLACED
+        incr moved
+    }
+    close $channel
+    set signal_ports [llength [lsearch -all -inline -not -regexp [lmap port [$block getBTerms] { $port getSigType }] {POWER|GROUND}]]
+    if {$moved != $signal_ports} {
+        error "$pin_table gives $moved pins for $signal_ports signal ports"
+    }
+    puts "$moved pins placed from $pin_table"
+}
 
 source [file join [file dirname [info script]] scan_swap.tcl]
 
