@@ -12,9 +12,9 @@ EQCHECK_WALL := 3600
 # synthesis
 SYNTH_STAGES := $(BUILD)/1_synth_stages
 
-$(BUILD)/1_synth.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design.json | $(BUILD)/logs
+$(BUILD)/1_synth.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(DESIGN_JSON) | $(BUILD)/logs
 	rm -rf $(SYNTH_STAGES)
-	$(SYNTH) tools/synth.tcl top=$(DESIGN) sdc=$(FUNC_SDC) netlist=$@.tmp stages=$(SYNTH_STAGES) \
+	$(SYNTH) tools/synth.tcl top=$(TOP) sdc=$(FUNC_SDC) netlist=$@.tmp stages=$(SYNTH_STAGES) \
 	    reports=$(BUILD)/reports $(addprefix lib=,$(SYNTH_LIBS)) $(RTL_FILES) \
 	    > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
 	grep -E '^(Warning|Error|Note: \[FLOW-04)' $(BUILD)/logs/1_synth.log || true
@@ -26,7 +26,7 @@ $(BUILD)/1_synth.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design.json | $(BUI
 
 # equivalence
 # the synthesized netlist against the RTL, then the placed one, whose scan is held off and whose scan outputs are not compared
-EQCHECK_RUN = $(PYTHON) tools/eqcheck_run.py --synth $(SYNTH) --eqcheck $(EQCHECK) --top $(DESIGN) \
+EQCHECK_RUN = $(PYTHON) tools/eqcheck_run.py --synth $(SYNTH) --eqcheck $(EQCHECK) --top $(TOP) \
     --rtl $(RTL_FILES) --lib $(SYNTH_LIBS) $(LAYOUT_EXTRA_LIBS) --clock $(CLOCKS) --hints $(SYNTH_STAGES) \
     --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL)
 
