@@ -113,3 +113,35 @@ prove-rotator-217:
 prove-search-340:
 	$(PROVE_MUTANT) --top csm_search --rtl $(SEARCH_RTL) --patch tests/mutants/csm_search_340.patch \
 	    --depth 60 --work $(BUILD)/mutants/search_340
+
+# the search's result word is read only through the result port, so :447 is tried on the two together
+SEARCH_RESULT_RTL := $(SEARCH_RTL) rtl/csm_result_port.sv tests/mutants/csm_search_result.sv
+
+prove-search-447:
+	$(PROVE_MUTANT) --top csm_search_result --rtl $(SEARCH_RESULT_RTL) --patch tests/mutants/csm_search_447_prior.patch \
+	    --expect different --depth 24 --work $(BUILD)/mutants/search_447_prior
+	$(PROVE_MUTANT) --top csm_search_result --rtl $(SEARCH_RESULT_RTL) --patch tests/mutants/csm_search_447.patch \
+	    --work $(BUILD)/mutants/search_447
+
+# :340 with the angle count held while a match runs
+prove-search-340-held:
+	$(PROVE_MUTANT) --top csm_search_held --rtl $(SEARCH_RTL) tests/mutants/csm_search_held.sv \
+	    --patch tests/mutants/csm_search_340.patch --depth 60 --work $(BUILD)/mutants/search_340_held
+
+.PHONY: prove-search-447 prove-search-340-held
+
+# the released grade's SRAM paths at another SRAM derate, as an analysis; its SDC and sign-off are unchanged
+SRAM_RISK_LAYOUT ?= $(BUILD)
+SRAM_RISK_SIGNOFF ?= build/signoff/$(DESIGN)
+SRAM_RISK_SPEF ?= $(SRAM_RISK_SIGNOFF)/parasitics/SS.spef
+SRAM_RISK_LIB_COPIES ?= $(SRAM_RISK_SIGNOFF)/liberty$(LIB_DIR)
+SRAM_RISK_DERATE ?= 40
+SRAM_RISK_DIR ?= build/sram_risk
+
+.PHONY: sram-risk
+sram-risk:
+	mkdir -p $(SRAM_RISK_DIR)
+	SRAM_NETLIST=$(SRAM_RISK_LAYOUT)/6_final.v SRAM_SPEF=$(SRAM_RISK_SPEF) SRAM_SDC=$(FUNC_SDC) \
+	SRAM_DERATE=$(SRAM_RISK_DERATE) SRAM_LIB_COPIES=$(SRAM_RISK_LIB_COPIES) \
+	SRAM_REPORT=$(abspath $(SRAM_RISK_DIR))/sram_paths_$(SRAM_RISK_DERATE).rpt \
+	$(OPENROAD) -no_splash -threads 1 -exit scripts/sram_paths.tcl
