@@ -22,6 +22,15 @@ CHECKS_FINAL_NETLIST ?= $(CHECKS_LAYOUT)/6_final.v
 CHECKS_FLOORPLAN_DEF ?= $(CHECKS_LAYOUT)/2_floorplan.def
 CHECKS_FINAL_DEF ?= $(CHECKS_LAYOUT)/6_final.def
 CHECKS_SDC ?= $(if $(FUNC_SDC),$(FUNC_SDC),constraints/bluegill_csm.func.sdc)
+CHECKS_SHIFT_SDC ?= $(if $(SHIFT_SDC),$(SHIFT_SDC),constraints/bluegill_csm.shift.sdc)
+# clock periods in ps, which must be those of CHECKS_SDC
+CHECKS_PERIODS ?= core_clk=943 cfg_clk=1886
+# core period given to the testbench in ns; empty leaves the bench's own 0.943
+CHECKS_BENCH_PERIOD_NS ?=
+# macros of the RTL (NAME or NAME=VALUE), for every check that compiles it
+CHECKS_DEFINES ?=
+# the scan shift clock of both grades, 100 MHz
+CHECKS_SHIFT_PERIOD_PS ?= 10000
 CHECKS_RTL ?= $(if $(RTL_FILES),$(RTL_FILES),$(shell $(CHECKS_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 CHECKS_GATING_NETLIST ?= $(CHECKS_SYNTH_NETLIST)
 CHECKS_VT_INPUT ?= $(CHECKS_FINAL_DEF)
@@ -61,17 +70,34 @@ CHECKS_POWER_FULL_CELLS ?= 11.63
 CHECKS_POWER_IDLE_CELLS ?= 1.37
 CHECKS_POWER_PARTIAL_CELLS ?= 3.52
 CHECKS_POWER_GATING ?= 90
+# an empty block or cell limit is left out, as a grade without absolute goals sets them
+CHECKS_POWER_BLOCK_LIMITS = $(strip $(if $(CHECKS_POWER_FULL_BLOCK),workload=$(CHECKS_POWER_FULL_BLOCK)) \
+    $(if $(CHECKS_POWER_IDLE_BLOCK),idle=$(CHECKS_POWER_IDLE_BLOCK)) \
+    $(if $(CHECKS_POWER_PARTIAL_BLOCK),partial=$(CHECKS_POWER_PARTIAL_BLOCK)))
+CHECKS_POWER_CELL_LIMITS = $(strip $(if $(CHECKS_POWER_FULL_CELLS),workload=$(CHECKS_POWER_FULL_CELLS)) \
+    $(if $(CHECKS_POWER_IDLE_CELLS),idle=$(CHECKS_POWER_IDLE_CELLS)) \
+    $(if $(CHECKS_POWER_PARTIAL_CELLS),partial=$(CHECKS_POWER_PARTIAL_CELLS)))
 CHECKS_POWER_LIMITS = --ratio idle=$(CHECKS_POWER_IDLE_RATIO) partial=$(CHECKS_POWER_PARTIAL_RATIO) \
-    --block-limit workload=$(CHECKS_POWER_FULL_BLOCK) idle=$(CHECKS_POWER_IDLE_BLOCK) \
-    partial=$(CHECKS_POWER_PARTIAL_BLOCK) --cell-limit workload=$(CHECKS_POWER_FULL_CELLS) \
-    idle=$(CHECKS_POWER_IDLE_CELLS) partial=$(CHECKS_POWER_PARTIAL_CELLS)
+    $(if $(CHECKS_POWER_BLOCK_LIMITS),--block-limit $(CHECKS_POWER_BLOCK_LIMITS)) \
+    $(if $(CHECKS_POWER_CELL_LIMITS),--cell-limit $(CHECKS_POWER_CELL_LIMITS))
+# a speed grade's table names the grade and stands beside the released grade's figures
+CHECKS_POWER_GRADE ?=
+CHECKS_POWER_GRADE_NAME ?=
+CHECKS_POWER_BENCH = $(if $(CHECKS_BENCH_PERIOD_NS),--bench-period-ns $(CHECKS_BENCH_PERIOD_NS)) \
+    $(if $(CHECKS_DEFINES),--define $(CHECKS_DEFINES))
 CHECKS_VIEWS ?= build/views
+# the released grade's abstract, which a speed grade's must match pin for pin
+CHECKS_DROPIN_REFERENCE ?= build/views/bluegill_csm.lef
+CHECKS_DROPIN_LEF ?= $(CHECKS_VIEWS)/bluegill_csm.lef
 CHECKS_SIM_ENV = $(if $(SIM),SIM=$(SIM))
 
-CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift hold-buffers spares power views
+CHECKS_NAMES_EXTRA ?=
+CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift hold-buffers spares power views \
+    $(CHECKS_NAMES_EXTRA)
 CHECKS_RUN = $(CHECKS_PYTHON) -B checks
 
-.PHONY: checks-all checks-selftest check-views-fault check-power-breakdown $(addprefix check-,$(CHECKS_NAMES))
+.PHONY: checks-all checks-selftest check-views-fault check-power-breakdown check-dropin check-sdc-reset \
+    $(addprefix check-,$(CHECKS_NAMES))
 
 check-clock-gating:
 	$(CHECKS_RUN)/clock_gating.py --netlist $(CHECKS_GATING_NETLIST) --lib $(CHECKS_LIBS)
@@ -93,11 +119,11 @@ check-clock-tree:
 	    if [ ! $$layout -nt $(CHECKS_LAYOUT)/4_cts.odb ]; then \
 	        $(MAKE) --no-print-directory -B -o $(CHECKS_LAYOUT)/4_cts.odb $$layout || exit 1; fi; fi; \
 	$(CHECKS_RUN)/clock_tree.py --def $$layout --sdc $(CHECKS_SDC) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) \
-	    --platform $(CHECKS_PLATFORM) --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/clock_tree
+	    --platform $(CHECKS_PLATFORM) --period $(CHECKS_PERIODS) --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/clock_tree
 
 check-four-state:
 	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/four_state.py --rtl $(CHECKS_RTL) --simulate tools/simulate \
-	    --out $(CHECKS_BUILD)/four_state
+	    $(if $(CHECKS_DEFINES),--define $(CHECKS_DEFINES)) --out $(CHECKS_BUILD)/four_state
 
 check-hold-buffers:
 	$(CHECKS_RUN)/hold_buffers.py --netlist $(CHECKS_HOLD_NETLIST) --lib $(CHECKS_LIBS) --max $(CHECKS_HOLD_MAX) --require
@@ -105,7 +131,7 @@ check-hold-buffers:
 check-scan-shift:
 	$(CHECKS_RUN)/scan_shift.py --netlist $(CHECKS_SCAN_NETLIST) --lib $(CHECKS_LIBS) \
 	    --off-chain $(CHECKS_SCAN_OFF_CHAIN) --spare-pattern '$(CHECKS_SPARE_PATTERN)' --jobs $(CHECKS_JOBS) \
-	    --out $(CHECKS_BUILD)/scan_shift
+	    --period-ps $(CHECKS_SHIFT_PERIOD_PS) --out $(CHECKS_BUILD)/scan_shift
 
 check-spares:
 	$(CHECKS_RUN)/spares.py --def $(CHECKS_SPARE_DEF) --lef $(CHECKS_LEFS) --max-distance $(CHECKS_SPARE_DISTANCE) \
@@ -120,24 +146,38 @@ check-power:
 	    $${layout:+--def $$layout} $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --sdc $(CHECKS_SDC) \
 	    --platform $(CHECKS_PLATFORM) --simulate tools/simulate --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/power \
 	    $(CHECKS_POWER_LIMITS) --gating-target $(CHECKS_POWER_GATING) --table $(CHECKS_POWER_TABLE) \
-	    $(if $(CHECKS_POWER_RUN),--run-name "$(CHECKS_POWER_RUN)") $(CHECKS_POWER_FLAGS)
+	    $(if $(CHECKS_POWER_RUN),--run-name "$(CHECKS_POWER_RUN)") $(CHECKS_POWER_BENCH) \
+	    $(if $(CHECKS_POWER_GRADE),--grade $(CHECKS_POWER_GRADE) --grade-name "$(CHECKS_POWER_GRADE_NAME)") \
+	    $(CHECKS_POWER_FLAGS)
 
 # the same windows broken down by cell class, unit, hold buffer path and clock branch; routed layout only
 check-power-breakdown:
 	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/power.py --netlist $(CHECKS_POWER_NETLIST) --def $(CHECKS_POWER_DEF) \
 	    $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --sdc $(CHECKS_SDC) --platform $(CHECKS_PLATFORM) \
 	    --simulate tools/simulate --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/power_breakdown --breakdown \
-	    $(CHECKS_POWER_LIMITS) $(if $(CHECKS_POWER_RUN),--run-name "$(CHECKS_POWER_RUN)") $(CHECKS_BREAKDOWN_FLAGS)
+	    $(CHECKS_POWER_LIMITS) $(if $(CHECKS_POWER_RUN),--run-name "$(CHECKS_POWER_RUN)") $(CHECKS_POWER_BENCH) \
+	    $(CHECKS_BREAKDOWN_FLAGS)
 
 # the hand-off views as chip integration reads them; make views writes them from the final layout
 check-views:
 	$(CHECKS_RUN)/views.py --views $(CHECKS_VIEWS) --layout $(CHECKS_LAYOUT)/6_final.odb \
-	    --platform $(CHECKS_PLATFORM) --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/views
+	    --platform $(CHECKS_PLATFORM) --mode-sdc func=$(CHECKS_SDC) shift=$(CHECKS_SHIFT_SDC) --jobs $(CHECKS_JOBS) \
+	    --out $(CHECKS_BUILD)/views
 
 # a copy of the views with one setup arc shifted and one pin direction flipped must fail the check
 check-views-fault:
 	$(CHECKS_RUN)/tests/views_fault.py --views $(CHECKS_VIEWS) --out $(CHECKS_BUILD)/views_fault -- \
-	    $(CHECKS_PYTHON) -B checks/views.py --platform $(CHECKS_PLATFORM) --jobs $(CHECKS_JOBS) --show 1000
+	    $(CHECKS_PYTHON) -B checks/views.py --platform $(CHECKS_PLATFORM) \
+	    --mode-sdc func=$(CHECKS_SDC) shift=$(CHECKS_SHIFT_SDC) --jobs $(CHECKS_JOBS) --show 1000
+
+# the grade's abstract against the released grade's; a missing file is unreadable and fails
+check-dropin:
+	$(CHECKS_RUN)/lef_compare.py $(CHECKS_DROPIN_REFERENCE) $(CHECKS_DROPIN_LEF)
+
+# the reset inputs of both grades' functional SDCs, each bounded by its own core period
+check-sdc-reset:
+	$(CHECKS_RUN)/sdc_reset_bound.py --sdc constraints/bluegill_csm.func.sdc
+	$(CHECKS_RUN)/sdc_reset_bound.py --sdc constraints/bluegill_csm_1200.func.sdc
 
 checks-all:
 	@passed=0; failed=0; \
@@ -153,6 +193,12 @@ checks-selftest:
 	$(CHECKS_RUN)/tests/make_inputs.py --out $(CHECKS_BUILD)/selftest/inputs
 	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/tests/selftest.py --inputs $(CHECKS_BUILD)/selftest/inputs \
 	    --out $(CHECKS_BUILD)/selftest/runs --libs $(CHECKS_LIBS) --lefs $(CHECKS_LEFS) --rtl $(CHECKS_RTL) \
+	    $(if $(CHECKS_DEFINES),--define $(CHECKS_DEFINES)) \
 	    --platform $(CHECKS_PLATFORM) --simulate tools/simulate --cache $(CHECKS_CACHE)
 	$(CHECKS_RUN)/tests/spares_cases.py --inputs $(CHECKS_BUILD)/selftest/spares_inputs \
 	    --out $(CHECKS_BUILD)/selftest/spares_runs --libs $(CHECKS_LIBS) --lefs $(CHECKS_LEFS) --cache $(CHECKS_CACHE)
+	$(MAKE) --no-print-directory check-sdc-reset
+	$(CHECKS_RUN)/tests/sdc_reset_cases.py --released constraints/bluegill_csm.func.sdc \
+	    --grade constraints/bluegill_csm_1200.func.sdc --out $(CHECKS_BUILD)/selftest/sdc_reset
+	$(CHECKS_RUN)/tests/lef_fault.py --lef $(CHECKS_DROPIN_REFERENCE) $(CHECKS_BUILD)/selftest/inputs/dropin_example.lef \
+	    --tech $(firstword $(CHECKS_LEFS)) --out $(CHECKS_BUILD)/selftest/dropin -- $(CHECKS_RUN)/lef_compare.py

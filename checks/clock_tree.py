@@ -73,6 +73,11 @@ def read_result(path):
 def check(args):
     readers.need_file(args.def_path, "layout DEF")
     readers.need_file(args.sdc, "constraints")
+    constrained = readers.sdc_clock_periods(args.sdc)
+    for clock, period in args.period.items():
+        if constrained.get(clock) != period:
+            readers.fail(f"the period given for {clock}, {period:g} ps, is not the {args.sdc} one "
+                         f"({constrained.get(clock, 'no such clock')})")
     if args.spef:
         readers.need_file(args.spef, "SPEF")
     platform = args.platform

@@ -19,6 +19,7 @@ def check(args):
     with open(listing, "w") as handle:
         handle.write("\n".join(sources) + "\n")
     command = [args.simulate, "--top", args.top, "--files", listing, "--seed", str(args.seed)]
+    command += [f"+define+{define}" for define in args.define]
     print("run: " + " ".join(command))
     try:
         run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -52,6 +53,7 @@ def main():
     parser.add_argument("--top", default="four_state_tb")
     parser.add_argument("--simulate", default="tools/simulate")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--define", nargs="*", default=[], metavar="NAME[=VALUE]", help="macros of the RTL")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--out", default="build/checks/four_state")
     args = parser.parse_args()

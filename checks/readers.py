@@ -590,3 +590,120 @@ def read_def(path):
 def default_cache():
     return os.environ.get("CHECKS_CACHE", os.path.join("build", "checks", "cache"))
 
+
+
+# sdc
+
+def tcl_words(line):
+    """The words of one Tcl command, with braces, brackets and quotes kept around their word."""
+    words = []
+    index = 0
+    while index < len(line):
+        if line[index].isspace():
+            index += 1
+            continue
+        start = index
+        depth = 0
+        quoted = False
+        while index < len(line):
+            character = line[index]
+            if character == "\\":
+                index += 2
+                continue
+            if character == '"' and depth == 0:
+                quoted = not quoted
+            elif character in "{[" and not quoted:
+                depth += 1
+            elif character in "}]" and not quoted:
+                depth -= 1
+            elif character.isspace() and depth == 0 and not quoted:
+                break
+            index += 1
+        if depth != 0 or quoted:
+            raise ValueError(f"unbalanced word in '{line[:80]}'")
+        words.append(line[start:index])
+    return words
+
+
+def balanced(text):
+    depth = 0
+    for character in re.sub(r"\\.", "", text):
+        if character in "{[":
+            depth += 1
+        elif character in "}]":
+            depth -= 1
+    return depth <= 0
+
+
+def sdc_commands(path):
+    """(line number, words) of each command of an SDC, continued and bracketed lines joined, comments left out."""
+    commands = []
+    pending = ""
+    first = 0
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not pending:
+            first = number
+            if line.lstrip().startswith("#"):
+                continue
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        pending += line
+        if not balanced(pending):
+            pending += " "
+            continue
+        text = pending.strip()
+        pending = ""
+        if not text:
+            continue
+        try:
+            words = tcl_words(text)
+        except ValueError as error:
+            fail(f"{path}:{first}: {error}")
+        commands.append((first, words))
+    if pending.strip():
+        fail(f"{path}:{first}: the last command is cut off")
+    return commands
+
+
+def option_values(words, flags, options):
+    """Options with a value, bare flags and positional words of one command; None on an unknown option."""
+    values = {}
+    positional = []
+    index = 1
+    while index < len(words):
+        word = words[index]
+        if word in options:
+            if index + 1 >= len(words):
+                return None
+            values[word] = words[index + 1]
+            index += 2
+        elif word in flags:
+            values[word] = True
+            index += 1
+        elif word.startswith("-") and not re.fullmatch(r"-?\d+(\.\d+)?", word):
+            return None
+        else:
+            positional.append(word)
+            index += 1
+    return values, positional
+
+
+def sdc_clock_periods(path):
+    """Period of each create_clock by name, in the SDC's own time unit; any create_clock not read fails."""
+    periods = {}
+    for number, words in sdc_commands(path):
+        if words[0] != "create_clock":
+            continue
+        parsed = option_values(words, {"-add"}, {"-name", "-period", "-waveform", "-comment"})
+        if parsed is None or "-name" not in parsed[0] or "-period" not in parsed[0]:
+            fail(f"{path}:{number}: create_clock not read: {' '.join(words)[:100]}")
+        name, period = parsed[0]["-name"], parsed[0]["-period"]
+        if not re.fullmatch(r"\d+(\.\d*)?", period):
+            fail(f"{path}:{number}: the period of {name} is not a number: {period}")
+        if name in periods:
+            fail(f"{path}:{number}: a second create_clock for {name}")
+        periods[name] = float(period)
+    if not periods:
+        fail(f"{path}: no create_clock")
+    return periods

@@ -330,7 +330,9 @@ def check(args):
     for text in (open(files[f"sdc_{mode}_{corner}"]).read() for mode in args.modes for corner in CORNERS):
         if re.search(r"^\s*source\b|at_mean_arrival|mean_clock_arrival", text, re.M):
             readers.fail("a hand-off SDC still calls the sign-off procedure")
-    sources = {mode: readers.need_file(os.path.join(args.constraints, f"{args.design}.{mode}.sdc"), "mode SDC")
+    named = dict(item.split("=", 1) for item in args.mode_sdc)
+    sources = {mode: readers.need_file(named.get(mode, os.path.join(args.constraints, f"{args.design}.{mode}.sdc")),
+                                       "mode SDC")
                for mode in args.modes}
 
     netlist = readers.Netlist(files["netlist"], args.design)
@@ -410,6 +412,8 @@ def main():
     parser.add_argument("--layout", default="", help="the database that the views were written from")
     parser.add_argument("--constraints", default="constraints", help="folder of the mode SDCs")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--mode-sdc", nargs="*", default=[], metavar="MODE=SDC",
+                        help="a mode's SDC where it is not named after the design, as a speed grade's are")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     parser.add_argument("--macro", default="fakeram7_256x256")

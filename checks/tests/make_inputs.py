@@ -269,6 +269,28 @@ def utilization_layout(path, die, share):
     def_layout(path, die, cells, {}, [])
 
 
+def dropin_lef():
+    """A small block abstract: signal pins on M4 at the west edge and on M5 at the north and south, supplies on M9."""
+    pins = [("clk", "INPUT", "M5", (5.400, 0.000, 5.424, 0.084)),
+            ("data[0]", "INPUT", "M4", (0.000, 2.019, 0.084, 2.043)),
+            ("data[1]", "INPUT", "M4", (0.000, 2.499, 0.084, 2.523)),
+            ("ready", "OUTPUT", "M5", (3.600, 8.016, 3.624, 8.100)),
+            ("valid", "OUTPUT", "M4", (0.000, 4.419, 0.084, 4.443))]
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "UNITS", "    DATABASE MICRONS 1000 ;",
+             "END UNITS", "", "MACRO dropin_example", "  FOREIGN dropin_example 0 0 ;", "  CLASS BLOCK ;",
+             "  SIZE 10.8 BY 8.1 ;"]
+    for name, direction, layer, box in pins:
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
+                  f"      LAYER {layer} ;", "        RECT  " + " ".join(f"{value:g}" for value in box) + " ;",
+                  "    END", f"  END {name}"]
+    for name, use, x in (("VDD", "POWER", 2.0), ("VSS", "GROUND", 6.0)):
+        lines += [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M9 ;",
+                  f"        RECT  {x:g} 0.5 {x + 1.6:g} 7.6 ;", "    END", f"  END {name}"]
+    lines += ["  OBS"] + [f"    LAYER {layer} ;\n     RECT  0 0 10.8 8.1 ;" for layer in ("M1", "M2", "M3")]
+    lines += ["  END", "END dropin_example", "END LIBRARY"]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
@@ -292,6 +314,7 @@ def main():
         "power_example_tb.sv": POWER_BENCH,
         "power_example.sdc": POWER_SDC,
         "clock_example.sdc": CLOCK_SDC,
+        "dropin_example.lef": dropin_lef(),
     }
     for name, text in files.items():
         with open(os.path.join(args.out, name), "w") as handle:

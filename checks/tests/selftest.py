@@ -73,6 +73,7 @@ def cases(args):
         ("clock_tree missing", clock_tree + ["--def", f"{inputs}/absent.def", "--out", f"{work}/clock_absent"],
          False, r"missing layout DEF"),
         ("four_state good", python + [os.path.join(CHECKS, "four_state.py"), "--rtl"] + args.rtl
+         + (["--define"] + args.define if args.define else [])
          + ["--simulate", args.simulate, "--out", f"{work}/four_state_good"], True, None),
         ("four_state bad", python + [os.path.join(CHECKS, "four_state.py"), "--rtl", f"{inputs}/x_top.sv",
                                      "--simulate", args.simulate, "--out", f"{work}/four_state_bad"], False,
@@ -152,6 +153,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--simulate", default="tools/simulate")
     parser.add_argument("--cache", default=os.path.join("build", "checks", "cache"))
+    parser.add_argument("--define", nargs="*", default=[], help="macros of the RTL, for the good four-state run")
     parser.add_argument("--only", nargs="*", default=[])
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
