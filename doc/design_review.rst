@@ -20,7 +20,10 @@ before it went into the flow. The reviewer worked shift across the crossing at
 SS and FF, the capture cycle, test_mode with both resets held and the first
 shift after a functional reset through the change, simulated capture and
 unload on a small netlist with a good, a missing and two wrong latches, and
-ran the changed checks on the 1.2 layout.
+ran the changed checks on the 1.2 layout. Findings V1 to V5 come from the
+review of the plan for the 1.2 GHz speed grade (``bluegill_csm_1200``) and its
+limits, made by reading, before the grade's constraints and settings were
+written.
 
 Bench runs are named by their plusarg, and all twelve pass on the RTL in the
 sign-off's bench check (run record R03). Model tests are functions of
@@ -359,3 +362,50 @@ sign-off's bench check (run record R03). Model tests are functions of
      - Shift takes 1,019 cycles, the longest chain; the split and the
        inverting chains are read from the routed netlist's listing.
      - plan, Test; integration notes, Test
+   * - V1
+     - The first limits scaled the port budgets with the period (grid 455 ps
+       against 515). The DMA and its wire do not speed up, so an input signed
+       off with 350 ps inside the block has 290 ps left in the chip.
+     - major
+     - The grade keeps the budgets in ps (380, 515, 425 and 940 ps), leaving
+       453, 318, 408 and 726 ps inside.
+     - the grade's sign-off port checks (R21)
+   * - V2
+     - The SRAM view is typical only and was derated 10%. The kit's cells are
+       1.34 to 1.54 times slower at SS than at TT, so a bank read at 833 ps
+       could leave 15 ps before setup and OCV.
+     - major
+     - The grade derates the SRAMs 40% early and late. A placed trial at
+       833 ps showed every SRAM path with 137 ps or more of setup slack, so no
+       register at the SRAM outputs was added and the RTL is the same for
+       both grades.
+     - placed trial T1 and the grade's sign-off at SS (R21);
+       ``make sram-risk`` on release 1.3 (0 of 4,004 SRAM endpoints fail at
+       40%, worst +187.3 ps)
+   * - V3
+     - A grade SDC that keeps the 943 ps reset bound passes sign-off, and the
+       reset can reach point_ready after the point filter has sampled it.
+     - major
+     - The grade's functional SDC bounds the reset inputs by its own period,
+       833 ps.
+     - the sign-off's constrained and sdc checks (R21);
+       ``checks/tests/sdc_reset_cases.py`` in ``make checks-selftest``, which
+       fails on the grade's SDC with the 943 ps bound
+   * - V4
+     - Reusing the 1.06 GHz tree, the point SRAMs' aim and the hold repair
+       would leave u_point_y's enable with 19 ps at 833 ps, and SLVT swaps
+       shorten minimum paths where hold has 15.6 ps.
+     - major
+     - The tree, the SRAMs' aim and the hold repair are rebuilt by the same
+       scripts on the grade's netlist.
+     - ``make GRADE=1200 check-clock-tree`` and the sign-off's hold at FF
+       (R21)
+   * - V5
+     - The plan laid out the released grade again for changes that only the
+       faster grade needs.
+     - minor
+     - The released grade is unchanged; the faster grade is chosen by
+       ``GRADE=1200`` with its own design description, SDCs, settings and
+       configuration.
+     - release 1.3's layout rebuilt byte-equal (6_final.def md5 743545ee)
+       on the final commit (R22)

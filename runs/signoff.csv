@@ -22,3 +22,26 @@ bluegill_csm,setup_slack_ns,0.060938
 bluegill_csm,synth_cells,41916
 bluegill_csm,timed_endpoints,38535
 bluegill_csm,wire_length_um,745864
+bluegill_csm_1200,bench_cycles,81261
+bluegill_csm_1200,bench_idle_end_ns,19814
+bluegill_csm_1200,bench_idle_start_ns,9818
+bluegill_csm_1200,bench_lookup_rate_pct,74
+bluegill_csm_1200,bench_partial_busy_pct,24
+bluegill_csm_1200,bench_partial_end_ns,67250
+bluegill_csm_1200,bench_partial_start_ns,4433
+bluegill_csm_1200,bench_workload_end_ns,67627
+bluegill_csm_1200,bench_workload_start_ns,9748
+bluegill_csm_1200,cell_area_um2,8256.26
+bluegill_csm_1200,core_area_um2,66348.3
+bluegill_csm_1200,die_area_um2,68625.1
+bluegill_csm_1200,die_aspect,1.4
+bluegill_csm_1200,excepted_endpoints,4060
+bluegill_csm_1200,exceptions,7
+bluegill_csm_1200,hold_slack_ns,0.015126
+bluegill_csm_1200,max_delays_ns,8.333
+bluegill_csm_1200,period_ns,0.833
+bluegill_csm_1200,power_mw,63.9632
+bluegill_csm_1200,setup_slack_ns,0.04075
+bluegill_csm_1200,synth_cells,42813
+bluegill_csm_1200,timed_endpoints,38535
+bluegill_csm_1200,wire_length_um,746751
