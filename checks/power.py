@@ -72,7 +72,26 @@ RELEASE_12 = {
                     "readout": 0.216, "srams": 4.232},
     },
 }
-# the releases that each figure stands beside, latest first
+# Release 1.3 as run R19 measured it at commit a5dfee7 (doc/power_table.rst), in mW, for the tables of other grades.
+RELEASE_13 = {
+    "name": "release 1.3, run R19, commit a5dfee7",
+    "layout": "6_final.def, md5 743545ee500ee3b4da29a7f591b53c53",
+    "seed": 1,
+    "windows": {"workload": (11035, 76557), "idle": (11115, 22431), "partial": (5018, 76131)},
+    "gated": (8125, 8213),
+    "figures": {
+        "workload": {"Clock": 2.382, "Sequential": 3.795, "Combinational": 5.273, "Leakage": 0.141,
+                     "cells": 11.591, "sram_clock": 13.157, "sram_access": 0.060, "sram_leakage": 1.289,
+                     "readout": 0.732, "srams": 15.238},
+        "idle": {"Clock": 0.873, "Sequential": 0.062, "Combinational": 0.187, "Leakage": 0.175,
+                 "cells": 1.296, "sram_clock": 0.000, "sram_access": 0.000, "sram_leakage": 1.289,
+                 "readout": 0.000, "srams": 1.289},
+        "partial": {"Clock": 1.184, "Sequential": 0.852, "Combinational": 1.263, "Leakage": 0.154,
+                    "cells": 3.453, "sram_clock": 2.714, "sram_access": 0.013, "sram_leakage": 1.289,
+                    "readout": 0.214, "srams": 4.230},
+    },
+}
+# the releases that each figure stands beside, latest first; another grade's table also names release 1.3
 EARLIER = [RELEASE_12, RELEASE_11]
 # the grade that those releases belong to, named in the table of any other grade
 RELEASED_GRADE = {"name": "1.06 GHz grade", "period_ps": 943}
@@ -430,6 +449,9 @@ def heading(text, underline):
 
 
 def write_table(args, tests, rows, libraries, gating):
+    global EARLIER
+    if args.grade:
+        EARLIER = [RELEASE_13] + EARLIER
     volts, degrees = corner_of(libraries)
     layout = args.def_path or args.netlist
     run = args.run_name or layout
