@@ -3,10 +3,45 @@ Integration notes
 
 Bluegill-CSM is delivered as one hard macro, ``bluegill_csm``, of 309.96 by
 221.40 um. ``make views`` writes its views from the final layout into
-``build/views/``, and ``make signoff`` writes them as well. Figures below come from the layout of commit ca200ee (sign-off run R12,
+``build/views/`` (the 1.2 GHz grade's into ``build/views_1200/``, see Speed grades), and ``make signoff`` writes them as well. Figures below come from the layout of commit ca200ee (sign-off run R12,
 release 1.1) unless another run is named. Releases 1.2 and 1.3 keep the pins,
 the outline and the power grid of 1.1; their own figures (R15, R18) are in the
 README and in their run records.
+
+Speed grades
+------------
+
+The block comes in two speed grades of the same top module, ``bluegill_csm``.
+The 1.06 GHz grade (core_clk 943 ps, sign-off level ``bluegill_csm``) is
+release 1.3. The 1.2 GHz grade (core_clk 833 ps, cfg_clk 1,666 ps, level
+``bluegill_csm_1200``) is a drop-in replacement: the same RTL and function,
+outline, pins, layers, power grid and SRAM places, and the same port budgets
+in ps. Its pins are placed from a table of release 1.3's pins
+(``flow/bluegill_csm/pins_release13.txt``, written by
+``scripts/pin_table.py``), and ``make GRADE=1200 check-dropin`` compares its
+abstract LEF with the 1.06 GHz grade's, pin by pin.
+
+=======================  ================================  ===================================
+Item                     1.06 GHz grade                    1.2 GHz grade
+=======================  ================================  ===================================
+make                     ``make ...``                      ``make GRADE=1200 ...``
+Design description       ``design.json``                   ``designs/bluegill_csm_1200.json``
+Constraints              ``constraints/bluegill_csm.*``    ``constraints/bluegill_csm_1200.*``
+Layout settings          ``flow/bluegill_csm/config.tcl``  the same, then ``grade_1200.tcl``
+Sign-off configuration   ``signoff/bluegill_csm.toml``     ``signoff/bluegill_csm_1200.toml``
+Layout folder            ``build/bluegill_csm/``           ``build/bluegill_csm_1200/``
+Views                    ``build/views/``                  ``build/views_1200/``
+SRAM derate in the SDCs  10%                               40%
+Reset bound              943 ps                            833 ps
+=======================  ================================  ===================================
+
+Both grades' views have the same file names, so a chip swaps grades by taking
+the other folder: the GDS, LEF, both Liberty models, netlist, SPEF and the SDC
+of each mode and corner go together, since the timing models and SDCs hold the
+grade's clock arrivals. The neighbours keep their port budgets, and the chip's
+clock must meet the grade's period on both clocks, with cfg_clk at half rate
+from the same root as before. The grade's static drop is taken with each SRAM
+at 3.4 mW (the same energy per read at the faster clock).
 
 Views
 -----

@@ -140,6 +140,18 @@ Rotator sum, rounding and prior cell               one stage
 Port register to port                              380 ps outside, about 500 ps for the wire
 =================================================  =========================================
 
+The pipeline is the same in both speed grades, since the RTL is the same:
+
+=================================================  ==============  ==============
+Path                                               1.06 GHz grade  1.2 GHz grade
+=================================================  ==============  ==============
+Cycle                                              943 ps          833 ps
+SRAM derate                                        10%             40%
+SRAM clock to data at SS                           240 ps          305 ps
+Lookup, issue to accumulator                       5 cycles        5 cycles
+Worst SRAM read path at SS, placed                 (not taken)     +137 ps (T1)
+=================================================  ==============  ==============
+
 Issue, arbitration with the SRAM read, extract register, crossbar register and
 accumulate take five cycles. A lookup must reach its accumulator within seven,
 so two cycles remain for long wires if placement needs them. The rotator may
@@ -544,3 +556,24 @@ Static IR drop   3% of each rail
 
 The SRAM Liberty view is typical only, and every timing or power figure that
 rests on it is an estimate.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The 1.2 GHz grade, ``bluegill_csm_1200``, is the same RTL laid out at 833 ps
+on core_clk and 1,666 ps on cfg_clk, as a drop-in replacement for the 1.06 GHz
+grade. Its outline, channels, SRAM places and pins are the 1.06 GHz grade's,
+fixed by its settings (``fixed_core``, ``fixed_bank_channel`` and
+``pin_table``) rather than derived from its netlist. The port budgets stay in
+ps, since the neighbours and the wires do not speed up, which leaves 453, 318,
+408 and 726 ps inside the block. The SRAMs are derated 40%, because the kit's
+own cells are 1.34 to 1.54 times slower at SS than at TT. The reset inputs are
+bounded by one period of the grade, 833 ps.
+
+Synthesis at 833 ps gives the rotator's sums and the lane paths the speed that
+the 1.06 GHz grade's synthesis traded for area (placed worst slack -3.9 ps
+against -50.9 ps at 943 ps), so the grade needs no change to the RTL. The
+SRAM read paths keep 137 ps or more at placement with the 40% derate, so no
+register was added at the SRAM outputs. The tree, the SRAMs' early aim and the
+hold repair are rebuilt on the grade's netlist by the same scripts. Each SRAM
+is taken at 3.4 mW for the static drop.
