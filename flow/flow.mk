@@ -8,6 +8,7 @@ LAYOUT_DIR ?= build/$(LAYOUT_LEVEL)
 WORK_DIR ?= build/back/$(LAYOUT_LEVEL)
 NETLIST ?= $(LAYOUT_DIR)/1_synth.v
 FUNC_SDC ?= constraints/$(LAYOUT_LEVEL).func.sdc
+SHIFT_SDC ?= constraints/$(LAYOUT_LEVEL).shift.sdc
 # settings of a speed grade, read after the design's own
 GRADE_SETTINGS ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -121,6 +122,7 @@ views: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_LAYOUT)/6_final.gds
 	    for corner in slow fast; do \
 	        LAYOUT_DIR=$(VIEWS_LAYOUT) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
 	            VIEW_HANDOFF=$(VIEWS_DIR)/$(LAYOUT_DESIGN).$$mode.$$corner.sdc \
+	            VIEW_SOURCE_SDC=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) \
 	            $(OPENROAD) -no_splash -threads 1 -exit $(FLOW_SCRIPTS)/views_sdc.tcl > $(LOGS)/views_$$mode.$$corner.sdc.log 2>&1 \
 	            || { tail -20 $(LOGS)/views_$$mode.$$corner.sdc.log; exit 1; }; \
 	    done; \

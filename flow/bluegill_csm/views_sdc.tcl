@@ -16,7 +16,8 @@ source [file join [file dirname [info script]] config.tcl]
 set view_mode $::env(VIEW_MODE)
 set view_corner $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
-set source_sdc constraints/$design.$view_mode.sdc
+# the mode's own SDC, which for a speed grade is the grade's
+set source_sdc $::env(VIEW_SOURCE_SDC)
 set handoff $::env(VIEW_HANDOFF)
 
 read_lef $tech_lef
