@@ -70,7 +70,7 @@ detached (`doc/power_table.rst`, `doc/power_table_1200.rst`).
 | Pins | the 1.06 GHz grade's | | equal in layer, box and position (`make GRADE=1200 check-dropin`) |
 | Static IR drop per rail | at most 3% (SRAMs at 3 mW; 3.4 mW) | 0.54% VDD, 0.47% VSS | 0.59% VDD, 0.54% VSS |
 | Layers | signals M1-M7, M8-M9 power | met | met |
-| DRC | no class beyond a stock block's | none in the 352 windows of R19's draw and seeds 1 to 7 | none in the 143 windows of R21's draw |
+| DRC | no class beyond a stock block's | none in the 352 windows of R19's draw and seeds 1 to 7 | none in the 241 windows of R21's draw and seeds 1 and 2 |
 | LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes |
 | Scan | full scan, 8 chains within 2% | 8 chains of 1,018 to 1,019, shift and capture | the same |
 | Spares | an island within 45 um of every register and SRAM clock gate | 34.6 um, 19.1 um | 34.6 um, 18.9 um |
@@ -113,7 +113,8 @@ releases.
 * The 1.2 GHz grade has 6,499 hold buffers against the project's goal of 6,489 (release 1.1's count),
   so `make GRADE=1200 checks-all` fails its hold-buffer check. The SRAM input pins gain 267 and the
   input ports 298 against release 1.3. Listed, not repaired in this release.
-* DRC on the 1.2 GHz grade was drawn only on R21's and R22's own windows. On the 1.06 GHz grade 352
+* DRC on the 1.2 GHz grade was drawn on 241 of the 713 windows (R21's own draw and seeds 1 and 2,
+  `runs/r23_drc_windows.txt`); 346 of its 571 windows with signal wires were never drawn. On the 1.06 GHz grade 352
   of the die's 713 windows were drawn (R19 and seeds 1 to 7, `runs/r20_drc_windows.txt`), and 249 of
   the 569 windows with signal wires were never drawn.
 * The sign-off's port figure of the 1.06 GHz grade (412 registers) is 17.5 ps against R18's 10.6 ps
