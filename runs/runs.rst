@@ -24,11 +24,12 @@ R18    87984c4   sign-off     +57.4 ps  0        +15.8 ps  0         0          
 R19    a5dfee7   sign-off     +60.9 ps  0        +15.6 ps  0         0          8,137 um2
 R20    8525d12   release      +60.9 ps  0        +15.6 ps  0         0          8,137 um2
 R21    c652788   sign-off     +40.8 ps  0        +15.1 ps  0         0          8,256 um2
-R22    5e12421   release      R22_WNS
+R22    5e12421   release      +40.8 ps  0        +15.1 ps  0         0          8,256 um2
+R23    d211783   release      +40.8 ps  0        +15.1 ps  0         0          8,256 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
-R21 and R22 are of the 1.2 GHz grade (833 ps), R22 also of the 1.06 GHz grade.
-WNS and hold of R03, R05, R07, R08 and R10 to R22 are the sign-off's, with extracted parasitics and 5%
+R21 to R23 are of the 1.2 GHz grade (833 ps); R22 also signed off the 1.06 GHz grade again (+60.9 ps, +15.6 ps).
+WNS and hold of R03, R05, R07, R08 and R10 to R23 are the sign-off's, with extracted parasitics and 5%
 OCV; R02 and R06 are the flow's own. DRC counts markers beyond the stock rules
 in the sampled windows. Records: ``r01_first_synthesis.rst``,
 ``r02_first_layout.rst``, ``r03_first_signoff.rst``, ``r05_second_signoff.rst``,
@@ -43,4 +44,4 @@ release 1.2 by a metal-only change, with the trial that failed equivalence),
 P11, and the hand-off SDC of each corner), ``r20_release.rst`` (R20: release 1.3 from a clean
 checkout, with DRC draws on its layout).
 ``r21_grade_1200.rst`` (R21: the 1.2 GHz grade, with placed trials T0 to T2 and release 1.3's SRAM
-paths at a 40% derate), ``r22_release.rst`` (R22: both grades from a clean checkout).
+paths at a 40% derate), ``r22_release.rst`` (R22: both grades from a clean checkout, and R23: the 1.2 GHz grade after the hand-off SDC fix).

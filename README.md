@@ -156,7 +156,7 @@ configuration.
 | `make checks-all` | the project's own checks on the final layout (gating, Vt mix, utilization, clock tree, four-state, scan shift and capture, hold buffers, spares, power, views) |
 | `make check-power-breakdown` | power of the three workloads by cell class, unit, hold-buffer path and clock branch |
 | `make signoff` | the whole sign-off, then the hand-off views and the project's own checks on the layout |
-| `make GRADE=1200 check-dropin` | the grade's abstract LEF against the 1.06 GHz grade's (`build/views/`), pin by pin |
+| `make GRADE=1200 check-dropin` | the grade's abstract LEF against the 1.06 GHz grade's in `build/views/` (run `make views` first), pin by pin; it fails while either is missing |
 | `make sram-risk` | release 1.3's SRAM paths at a 40% SRAM derate (`SRAM_RISK_DERATE`), as an analysis |
 | `make prove-search-447`, `make prove-search-340-held` | proof attempts of two search mutants (both undecided) |
 | `make prove-rotator-217` | the rotator mutant of line 217 proved unable to change an output (a control mutant first) |
