@@ -46,7 +46,8 @@ circled and the lockup latch in a square (`make picture PICTURE_MARKS=scan_locku
 
 Each figure names its run. The 1.06 GHz grade's come from R19 (commit a5dfee7) and the project's
 own checks in the same clone, repeated by R20 and R22; the 1.2 GHz grade's from R21 (flow of commit
-c652788, the same layout as R22's from 5e12421) and `make GRADE=1200 checks-all` on that layout.
+c652788, the same layout as R22's from 5e12421 and R23's from the release commit d211783) and
+`make GRADE=1200 checks-all` on that layout.
 Power is at TT with the testbench's own activity at each grade's period, with the SRAM read-outs
 detached (`doc/power_table.rst`, `doc/power_table_1200.rst`).
 
