@@ -95,6 +95,19 @@ $(LAYOUT_DIR)/$(LAYOUT_DESIGN).png: $(STAMPS)/picture.sum
 	$(PYTHON) scripts/mark_spares.py --def $(LAYOUT_DIR)/6_final.def --picture $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_placement.png \
 	    --out $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_spares.png $(if $(PICTURE_MARKS),--mark $(PICTURE_MARKS))
 
+# the floorplan must stop, naming both counts, where the west pins outnumber their slots: here the compact
+# derivative's pins are held to its band alone (14.84 um between the halos), as the released pin plan would hold them
+PIN_FAULT_DIR := $(WORK_DIR)/pin_fault
+.PHONY: floorplan-pin-fault
+floorplan-pin-fault: $(NETLIST)
+	@mkdir -p $(PIN_FAULT_DIR)
+	printf 'source %s\nset west_pin_span 14.84\n' $(GRADE_SETTINGS) > $(PIN_FAULT_DIR)/settings.tcl
+	LAYOUT_DIR=$(PIN_FAULT_DIR) WORK_DIR=$(PIN_FAULT_DIR) GRADE_SETTINGS=$(PIN_FAULT_DIR)/settings.tcl \
+	    $(PNR) -no_splash -exit $(FLOW_SCRIPTS)/floorplan.tcl > $(PIN_FAULT_DIR)/floorplan.log 2>&1; \
+	status=$$?; grep -E 'left edge.*pins for [0-9]+ slots' $(PIN_FAULT_DIR)/floorplan.log \
+	    || { tail -5 $(PIN_FAULT_DIR)/floorplan.log; echo "floorplan-pin-fault: the floorplan did not stop on the slot count"; exit 1; }; \
+	test $$status -ne 0
+
 layout-clean:
 	rm -rf $(STAMPS) $(addprefix $(LAYOUT_DIR)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb 6_final.def 6_final.gds $(LAYOUT_DESIGN).png)
 

@@ -88,6 +88,31 @@ set width [expr {$sites * $site_width}]
 set spare [expr {($width - $needed) / 3}]
 set point_channel [expr {$channel_min + $spare}]
 set bank_channel [expr {$bank_channel + $spare}]
+# a level may size the point channel from the units expected in it, which reach both point SRAMs, and give the
+# rest of the width to all three channels alike
+if {[info exists point_channel_units]} {
+    set logic 0.0
+    foreach inst [$block getInsts] {
+        if {[regexp $point_channel_units [$inst getName]]} {
+            set logic [expr {$logic + [inst_area $inst]}]
+        }
+    }
+    set point_logic [expr {max($channel_min, $logic / (2 * $macro_height * $channel_density) + 2 * $macro_halo)}]
+    set bank_channel [expr {$bank_channel - $spare}]
+    set spare [expr {($width - 5 * $macro_width - 2 * $bank_channel - $point_logic) / 3}]
+    if {$spare < 0} {
+        error [format "core of %.3f um too narrow for a point channel of %.1f um" $width $point_logic]
+    }
+    puts [format "point channel units: %.0f um2 of logic, channel of %.1f um" $logic $point_logic]
+    set point_channel [expr {$point_logic + $spare}]
+    set bank_channel [expr {$bank_channel + $spare}]
+}
+# a level that must keep its SRAM places fixes the point channel, and the bank channels share the rest
+if {[info exists fixed_point_channel]} {
+    set bank_channel [expr {$bank_channel - $spare}]
+    set bank_channel [expr {$bank_channel + ($width - 5 * $macro_width - 2 * $bank_channel - $fixed_point_channel) / 2}]
+    set point_channel $fixed_point_channel
+}
 puts [format "core %.3f x %.3f um, band %.1f um, point channel %.1f um, bank channels %.1f um, utilization %.1f%%" \
     $width $height [expr {$height - 2 * $macro_height}] $point_channel $bank_channel \
     [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
@@ -139,6 +164,72 @@ set edges [list \
     top:0-$bank_west {axil_* irq} \
     top:$bank_west-[expr {$right + $core_margin}] {grid_*} \
     bottom:* {core_clk cfg_clk core_rst_n cfg_rst_n scan_* test_mode}]
+# a level whose band is too short for the west pins also takes M6 slots over the point SRAMs' west ends, which
+# block only M1 to M4; the west region then spans those slots
+if {[info exists west_pin_span]} {
+    set band_centre [expr {($band_low + $band_high) / 2}]
+    set west_low [expr {$band_centre - $west_pin_span / 2}]
+    set west_high [expr {$band_centre + $west_pin_span / 2}]
+    lset edges 0 left:$west_low-$west_high
+}
+
+# slots on each edge, counted on the pin layers' tracks at the pin spacing, before any pin is placed
+proc track_slots {layer_name low high} {
+    global block pin_spacing
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set tracks [$grid getGridY]
+    } else {
+        set tracks [$grid getGridX]
+    }
+    set inside [lmap track $tracks { expr {$track >= [dbu $low] && $track <= [dbu $high] ? $track : [continue]} }]
+    set pitch [expr {[lindex $inside 1] - [lindex $inside 0]}]
+    set step [expr {int(ceil([dbu $pin_spacing] / double($pitch)))}]
+    lmap {track} $inside { expr {[incr index] % $step == 1 || $step == 1 ? $track : [continue]} }
+}
+proc supply_spans {layer_name} {
+    global block
+    set spans {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                    lappend spans [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    lsort -unique $spans
+}
+set die_right [expr {$right + $core_margin}]
+set die_top [expr {$top + $core_margin}]
+foreach {region patterns} $edges {
+    regexp {^(\w+):(.*)$} $region -> side span
+    if {$span eq "*"} {
+        set span [expr {$side in {left right} ? "0-$die_top" : "0-$die_right"}]
+    }
+    lassign [split $span -] low high
+    set layers [expr {$side in {left right} ? $pin_layers_h : $pin_layers_v}]
+    set slots 0
+    foreach layer_name $layers {
+        if {[info exists west_pin_span] && $side eq "left" && $layer_name ne [lindex $layers end]} {
+            set count [llength [track_slots $layer_name $band_low $band_high]]
+        } else {
+            set count [llength [track_slots $layer_name $low $high]]
+        }
+        incr slots $count
+    }
+    set pins [llength [get_ports $patterns]]
+    puts [format "%-6s %-28s %4d pins, %4d slots on %s" $side $patterns $pins $slots $layers]
+    if {$pins > $slots} {
+        error "$side edge, $patterns: $pins pins for $slots slots"
+    }
+}
+
 set placed {}
 foreach {region patterns} $edges {
     set names [lmap port [get_ports $patterns] { get_full_name $port }]
@@ -156,6 +247,64 @@ if {[llength $loose]} {
 }
 # pins kept apart, so that the grid bus does not crowd the routes at the north edge
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance $pin_spacing
+
+# west pin plan: every M4 slot in the band and the M6 slots of the span, nearest the band first and clear of the
+# supply straps; the pins keep the order that pin placement gave them
+if {[info exists west_pin_span]} {
+    set tech [[ord::get_db] getTech]
+    set low_layer [lindex $pin_layers_h 0]
+    set high_layer [lindex $pin_layers_h end]
+    set west_ports [lmap name [lmap port [get_ports [lindex $edges 1]] { get_full_name $port }] { $block findBTerm $name }]
+    foreach port $west_ports {
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set layer_name [[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer] getName]
+        dict set pin_size $layer_name [list [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]
+    }
+    foreach layer_name [list $low_layer $high_layer] {
+        if {![dict exists $pin_size $layer_name]} {
+            error "west pins: pin placement put none on $layer_name, so its pin size is unknown"
+        }
+    }
+    set straps [supply_spans $high_layer]
+    set slots [lmap y [track_slots $low_layer $band_low $band_high] { list $y $low_layer }]
+    set centre [dbu $band_centre]
+    set extra {}
+    foreach y [track_slots $high_layer $west_low $west_high] {
+        set half [expr {[lindex [dict get $pin_size $high_layer] 1] / 2 + [dbu $pin_spacing] / 2}]
+        set clear 1
+        foreach strap $straps {
+            if {$y + $half > [lindex $strap 0] && $y - $half < [lindex $strap 1]} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            lappend extra [list [expr {abs($y - $centre)}] $y]
+        }
+    }
+    foreach pair [lsort -integer -index 0 $extra] {
+        lappend slots [list [lindex $pair 1] $high_layer]
+    }
+    if {[llength $slots] < [llength $west_ports]} {
+        error "west edge: [llength $west_ports] pins for [llength $slots] slots clear of the straps"
+    }
+    set slots [lsort -integer -index 0 [lrange $slots 0 [llength $west_ports]-1]]
+    set order [lsort -integer -index 1 [lmap port $west_ports { list $port [[[lindex [$port getBPins] 0] getBBox] yMin] }]]
+    foreach entry $order slot $slots {
+        set port [lindex $entry 0]
+        lassign $slot y layer_name
+        lassign [dict get $pin_size $layer_name] length height
+        foreach pin [$port getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [$tech findLayer $layer_name] 0 [expr {$y - $height / 2}] $length [expr {$y + $height / 2}]
+        $pin setPlacementStatus PLACED
+    }
+    set used [lmap slot $slots { lindex $slot 1 }]
+    puts [format "west pins: %d on %s in the band, %d on %s, from %.2f to %.2f um" \
+        [llength [lsearch -all $used $low_layer]] $low_layer [llength [lsearch -all $used $high_layer]] $high_layer \
+        [microns [lindex $slots 0 0]] [microns [lindex $slots end 0]]]
+}
 
 # a grade that replaces another takes that grade's pins from a table: name, layer and box in database units
 if {[info exists pin_table]} {

@@ -10,3 +10,5 @@ set fixed_core {5660 804}
 set fixed_bank_channel 18.0
 # the pins of release 1.3's layout (scripts/pin_table.py)
 set pin_table [file join [file dirname [info script]] pins_release13.txt]
+# the width that the shared channel rule gave the point channel at release 1.4
+set fixed_point_channel 46.46

@@ -64,15 +64,24 @@ set width [expr {[$core xMax] - [$core xMin]}]
 set height [expr {[$core yMax] - [$core yMin]}]
 set lattice_x [expr {$width / (2 * $spare_columns)}]
 set lattice_y [expr {$height / (2 * $spare_rows)}]
-if {$lattice_x % $site != 0 || $lattice_y % $step != 0 || 2 * $spare_columns * $lattice_x != $width
+set origin_x [$core xMin]
+set origin_y [$core yMin]
+# a core that is no whole number of lattice steps may take steps rounded up to whole sites and rows, so that no
+# two islands come closer than half the pitch, with the lattice centred on the core and its outer points unused
+if {[info exists spare_lattice_round_up]} {
+    set lattice_x [expr {($width + 2 * $spare_columns * $site - 1) / (2 * $spare_columns * $site) * $site}]
+    set lattice_y [expr {($height + 2 * $spare_rows * $step - 1) / (2 * $spare_rows * $step) * $step}]
+    set origin_x [expr {$origin_x - (2 * $spare_columns * $lattice_x - $width) / (2 * $site) * $site}]
+    set origin_y [expr {$origin_y - (2 * $spare_rows * $lattice_y - $height) / (2 * $step) * $step}]
+} elseif {$lattice_x % $site != 0 || $lattice_y % $step != 0 || 2 * $spare_columns * $lattice_x != $width
     || 2 * $spare_rows * $lattice_y != $height} {
     error "half the spare grid pitch ([microns $lattice_x] by [microns $lattice_y] um) is not a whole number of sites and rows"
 }
 set free {}
 for {set j 0} {$j <= 2 * $spare_rows} {incr j} {
     for {set i 0} {$i <= 2 * $spare_columns} {incr i} {
-        set x [expr {[$core xMin] + $i * $lattice_x}]
-        set y [expr {[$core yMin] + $j * $lattice_y}]
+        set x [expr {$origin_x + $i * $lattice_x}]
+        set y [expr {$origin_y + $j * $lattice_y}]
         if {[allowed $x $y]} {
             dict set free "$i $j" [list $x $y]
         }

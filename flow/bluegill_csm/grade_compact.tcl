@@ -1,0 +1,17 @@
+# floorplan
+# the outline is fixed from the frozen netlist, whatever this level's own synthesis gives (doc/plan.rst, Compact derivative)
+# sites and rows of the core, 263.304 x 186.840 um
+set fixed_core {4876 692}
+set core_utilization 0.70
+set utilization_tolerance 1.5
+# the rotator, point input and search controller read and write the point SRAMs, and are sized into the point channel
+set point_channel_units {^u_(rotator|point_input|search)\W}
+# the 102 point and result pins need more than the band's 14.84 um
+set west_pin_span 46.0
+
+# spares
+# 48 islands on the smaller core, near the released grades' count per area; 4,876 sites and 692 rows are no
+# whole number of half pitches of that grid
+set spare_columns 12
+set spare_rows 4
+set spare_lattice_round_up 1
