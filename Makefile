@@ -75,8 +75,9 @@ bench:
 eqcheck: eqcheck-synth eqcheck-place
 
 # own checks
+# the level's settings as the flow reads them, the grade's after the design's, give the utilization target
 CHECK_PLACED = $(PYTHON) scripts/check_placed.py --lef $(LAYOUT_LEFS) --netlist $(BUILD)/1_synth.v \
-    --settings flow/$(TOP)/config.tcl --require-scan --spare-pattern 'spare_*'
+    --settings flow/$(TOP)/config.tcl $(GRADE_SETTINGS) --require-scan --spare-pattern 'spare_*'
 
 checks: $(BUILD)/3_place.def $(BUILD)/1_synth.v
 	$(CHECK_PLACED) --def $(BUILD)/3_place.def

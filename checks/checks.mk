@@ -2,6 +2,9 @@ CHECKS_BUILD ?= build/checks
 CHECKS_PYTHON ?= $(if $(PYTHON),$(PYTHON),python3)
 CHECKS_PLATFORM ?= $(if $(PLATFORM_DIR),$(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
 CHECKS_LAYOUT ?= $(if $(BUILD),$(BUILD),build/bluegill_csm)
+CHECKS_LEVEL ?= $(if $(DESIGN),$(DESIGN),bluegill_csm)
+# the level's settings in the order the flow reads them, a grade's after the design's
+CHECKS_SETTINGS ?= flow/bluegill_csm/config.tcl $(GRADE_SETTINGS)
 CHECKS_JOBS ?= 3
 export CHECKS_CACHE := $(CHECKS_BUILD)/cache
 
@@ -46,8 +49,8 @@ CHECKS_HOLD_MAX ?= 6489
 CHECKS_SPARE_PATTERN ?= spare_*
 CHECKS_SPARE_DEF ?= $(CHECKS_FINAL_DEF)
 CHECKS_SPARE_DISTANCE ?= 45
-# the islands' grid over the core (spare_columns and spare_rows of the flow's settings)
-CHECKS_SPARE_GRID ?= 10 6
+# the islands' grid over the core, COLUMNS ROWS; empty takes spare_columns and spare_rows of CHECKS_SETTINGS
+CHECKS_SPARE_GRID ?=
 # names or patterns of the spares that a metal-only change puts to use, which are reported rather than failed
 CHECKS_SPARES_USED ?=
 CHECKS_POWER_NETLIST ?= $(CHECKS_FINAL_NETLIST)
@@ -91,12 +94,22 @@ CHECKS_DROPIN_REFERENCE ?= build/views/bluegill_csm.lef
 CHECKS_DROPIN_LEF ?= $(CHECKS_VIEWS)/bluegill_csm.lef
 CHECKS_SIM_ENV = $(if $(SIM),SIM=$(SIM))
 
+# the released levels' floorplan and placement digests, and their SRAM places and pins
+CHECKS_RELEASE_DIGESTS ?= checks/release_layouts.txt
+CHECKS_RELEASE_EXTRACT ?= checks/release_layouts_extract.txt
+CHECKS_RELEASE_STAGES = $(shell awk '$$1 == "$(CHECKS_LEVEL)" {print $$2}' $(CHECKS_RELEASE_DIGESTS))
+# the self-tests move an SRAM in a copy of this released layout, and hold it to the compact derivative's target
+CHECKS_RELEASED_LEVEL ?= bluegill_csm
+CHECKS_RELEASED_LAYOUT ?= build/bluegill_csm
+CHECKS_RELEASED_SETTINGS ?= flow/bluegill_csm/config.tcl
+CHECKS_COMPACT_SETTINGS ?= flow/bluegill_csm/config.tcl flow/bluegill_csm/grade_compact.tcl
+
 CHECKS_NAMES_EXTRA ?=
 CHECKS_NAMES := clock-gating vt-mix utilization clock-tree four-state scan-shift hold-buffers spares power views \
     $(CHECKS_NAMES_EXTRA)
 CHECKS_RUN = $(CHECKS_PYTHON) -B checks
 
-.PHONY: checks-all checks-selftest check-views-fault check-power-breakdown check-dropin check-sdc-reset \
+.PHONY: checks-all checks-selftest check-views-fault check-power-breakdown check-dropin check-sdc-reset check-release-layout \
     $(addprefix check-,$(CHECKS_NAMES))
 
 check-clock-gating:
@@ -109,7 +122,8 @@ check-vt-mix:
 check-utilization:
 	@if [ -f $(CHECKS_LAYOUT)/2_floorplan.odb ] && [ ! $(CHECKS_FLOORPLAN_DEF) -nt $(CHECKS_LAYOUT)/2_floorplan.odb ]; then \
 	    $(MAKE) --no-print-directory -B -o $(CHECKS_LAYOUT)/2_floorplan.odb $(CHECKS_FLOORPLAN_DEF); fi
-	$(CHECKS_RUN)/utilization.py --floorplan $(CHECKS_FLOORPLAN_DEF) --final $(CHECKS_FINAL_DEF) --lef $(CHECKS_LEFS)
+	$(CHECKS_RUN)/utilization.py --floorplan $(CHECKS_FLOORPLAN_DEF) --final $(CHECKS_FINAL_DEF) --lef $(CHECKS_LEFS) \
+	    --settings $(CHECKS_SETTINGS)
 
 # the tree stage's layout stands in until the final one exists
 check-clock-tree:
@@ -135,7 +149,7 @@ check-scan-shift:
 
 check-spares:
 	$(CHECKS_RUN)/spares.py --def $(CHECKS_SPARE_DEF) --lef $(CHECKS_LEFS) --max-distance $(CHECKS_SPARE_DISTANCE) \
-	    --grid $(CHECKS_SPARE_GRID) \
+	    $(if $(CHECKS_SPARE_GRID),--grid $(CHECKS_SPARE_GRID),--settings $(CHECKS_SETTINGS)) \
 	    $(if $(CHECKS_SPARES_USED),--used $(foreach name,$(CHECKS_SPARES_USED),'$(name)'))
 
 # the final netlist with its layout; the synthesized one, without parasitics, until the layout exists
@@ -179,6 +193,18 @@ check-sdc-reset:
 	$(CHECKS_RUN)/sdc_reset_bound.py --sdc constraints/bluegill_csm.func.sdc
 	$(CHECKS_RUN)/sdc_reset_bound.py --sdc constraints/bluegill_csm_1200.func.sdc
 
+# a level with a recorded release rebuilds its floorplan and placement to exactly the recorded DEFs; the stages'
+# DEFs are written from their databases where these are newer
+ifneq ($(CHECKS_RELEASE_STAGES),)
+check-release-layout: $(foreach stage,$(CHECKS_RELEASE_STAGES),$(CHECKS_LAYOUT)/$(stage).def)
+	$(CHECKS_RUN)/release_layout.py --digests $(CHECKS_RELEASE_DIGESTS) --extract $(CHECKS_RELEASE_EXTRACT) \
+	    compare --level $(CHECKS_LEVEL) $(foreach stage,$(CHECKS_RELEASE_STAGES),$(stage)=$(CHECKS_LAYOUT)/$(stage).def)
+else
+check-release-layout:
+	@echo "check-release-layout: $(CHECKS_LEVEL) has no release digest in $(CHECKS_RELEASE_DIGESTS) (recorded levels:" \
+	    "$$(awk '!/^#/ && NF {print $$1}' $(CHECKS_RELEASE_DIGESTS) | sort -u | xargs)), so nothing was compared"; exit 1
+endif
+
 checks-all:
 	@passed=0; failed=0; \
 	for name in $(CHECKS_NAMES); do \
@@ -194,7 +220,10 @@ checks-selftest:
 	$(CHECKS_SIM_ENV) $(CHECKS_RUN)/tests/selftest.py --inputs $(CHECKS_BUILD)/selftest/inputs \
 	    --out $(CHECKS_BUILD)/selftest/runs --libs $(CHECKS_LIBS) --lefs $(CHECKS_LEFS) --rtl $(CHECKS_RTL) \
 	    $(if $(CHECKS_DEFINES),--define $(CHECKS_DEFINES)) \
-	    --platform $(CHECKS_PLATFORM) --simulate tools/simulate --cache $(CHECKS_CACHE)
+	    --platform $(CHECKS_PLATFORM) --simulate tools/simulate --cache $(CHECKS_CACHE) \
+	    --released-level $(CHECKS_RELEASED_LEVEL) --released-layout $(CHECKS_RELEASED_LAYOUT) \
+	    --digests $(CHECKS_RELEASE_DIGESTS) --extract $(CHECKS_RELEASE_EXTRACT) \
+	    --released-settings $(CHECKS_RELEASED_SETTINGS) --compact-settings $(CHECKS_COMPACT_SETTINGS)
 	$(CHECKS_RUN)/tests/spares_cases.py --inputs $(CHECKS_BUILD)/selftest/spares_inputs \
 	    --out $(CHECKS_BUILD)/selftest/spares_runs --libs $(CHECKS_LIBS) --lefs $(CHECKS_LEFS) --cache $(CHECKS_CACHE)
 	$(MAKE) --no-print-directory check-sdc-reset

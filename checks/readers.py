@@ -45,6 +45,17 @@ def run_check(name, body):
         return verdict(name, False, "the check crashed")
 
 
+def read_settings(paths):
+    """The flow's one-line settings (set NAME VALUE), each file read after the one before, whose values it overrides."""
+    settings = {}
+    for path in paths:
+        for line in read_text(path).splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}").split()
+    return settings
+
+
 # liberty
 
 LIBERTY_TOKEN = re.compile(

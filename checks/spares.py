@@ -436,6 +436,16 @@ def check(args):
                            + ", ".join(summary) + f", limit {args.max_distance:g} um")
 
 
+def with_grid(args):
+    if args.grid is None and args.settings:
+        settings = readers.read_settings(args.settings)
+        if "spare_columns" not in settings or "spare_rows" not in settings:
+            readers.fail(f"spare_columns or spare_rows not set in {' '.join(args.settings)}")
+        args.grid = [int(settings["spare_columns"][0]), int(settings["spare_rows"][0])]
+        print(f"grid              {args.grid[0]} by {args.grid[1]} from {' then '.join(args.settings)}")
+    return args
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, fromfile_prefix_chars="@")
     parser.add_argument("--def", dest="layout", required=True, help="the final layout")
@@ -446,6 +456,9 @@ def main():
                              "they are reported, not held to the tie and open-output rules")
     parser.add_argument("--grid", type=int, nargs=2, metavar=("COLUMNS", "ROWS"),
                         help="the islands' grid over the core, whose rows give the pitch")
+    parser.add_argument("--settings", nargs="+",
+                        help="the flow's settings files, later ones overriding, whose spare_columns and spare_rows "
+                             "give the grid where --grid does not")
     parser.add_argument("--prefix", default="spare", help="spares are named PREFIX_iNN_KIND")
     parser.add_argument("--tie-kind", default="tie")
     parser.add_argument("--register-masters", nargs="+", default=["DFF*", "SDF*"])
@@ -453,7 +466,7 @@ def main():
     parser.add_argument("--sram-clock", default="clk")
     parser.add_argument("--show", type=int, default=20, help="misses printed")
     args = parser.parse_args()
-    return readers.run_check("spares", lambda: check(args))
+    return readers.run_check("spares", lambda: check(with_grid(args)))
 
 
 if __name__ == "__main__":

@@ -73,7 +73,21 @@ def show(label, figures):
     return used
 
 
+def targets(args):
+    """The starting utilization target and tolerance: the command line's, else the settings', else 53% within 2."""
+    settings = readers.read_settings(args.settings) if args.settings else {}
+    if args.target is None:
+        args.target = round(float(settings["core_utilization"][0]) * 100, 6) if "core_utilization" in settings \
+            else 53.0
+    if args.tolerance is None:
+        args.tolerance = float(settings["utilization_tolerance"][0]) if "utilization_tolerance" in settings else 2.0
+    if args.settings:
+        print(f"settings          {' then '.join(args.settings)}: target {args.target:g}%, "
+              f"tolerance {args.tolerance:g} points")
+
+
 def check(args):
+    targets(args)
     macros = readers.read_lef_macros(args.lef)
     if not macros:
         readers.fail("no MACRO read from the LEF files")
@@ -96,11 +110,11 @@ def check(args):
         used = show("starting", start)
         aspect = start["die"][0] / start["die"][1]
         error = 100.0 * (aspect / args.aspect - 1.0)
-        print(f"  target            {args.target:.0f}% starting utilization, accepted {low:.0f} to {high:.0f}%")
+        print(f"  target            {args.target:g}% starting utilization, accepted {low:g} to {high:g}%")
         print(f"  outline aspect    {aspect:.3f} against {args.aspect:.2f}:1, off by {error:+.2f}% "
               f"(accepted {args.aspect_tolerance:.0f}%)")
         if not low <= used <= high:
-            problems.append(f"starting utilization {used:.2f}% outside {low:.0f} to {high:.0f}%")
+            problems.append(f"starting utilization {used:.2f}% outside {low:g} to {high:g}%")
         if abs(error) > args.aspect_tolerance:
             problems.append(f"outline aspect {aspect:.3f} is {error:+.2f}% off {args.aspect}:1")
     if final:
@@ -120,8 +134,11 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan")
     parser.add_argument("--final", required=True, help="DEF of the final layout")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--target", type=float, default=53.0)
-    parser.add_argument("--tolerance", type=float, default=2.0, help="percentage points either side")
+    parser.add_argument("--settings", nargs="+", help="the flow's settings files, later ones overriding, which give "
+                        "core_utilization and utilization_tolerance")
+    parser.add_argument("--target", type=float, help="percent; 53 where neither it nor the settings give one")
+    parser.add_argument("--tolerance", type=float, help="percentage points either side; 2 where neither it nor the "
+                        "settings give one")
     parser.add_argument("--aspect", type=float, default=1.4)
     parser.add_argument("--aspect-tolerance", type=float, default=2.0, help="percent of the aspect")
     args = parser.parse_args()

@@ -570,13 +570,26 @@ def check_scan(report, layout, lef, args):
                  f"{len(others)} other plain flops" + (f", such as {sorted(others)[0]}" if others else ""))
 
 
-def read_settings(path):
+def read_settings(paths):
+    """One-line settings (set NAME VALUE) of each file in turn, a later file overriding an earlier one."""
     settings = {}
-    for line in read_text(path).splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}").split()
+    for path in paths:
+        for line in read_text(path).splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}").split()
     return settings
+
+
+def utilization_targets(args, settings):
+    """The command line's target and tolerance, else the settings' core_utilization and utilization_tolerance, else
+    53% within 3 points."""
+    if args.utilization is None:
+        value = settings.get("core_utilization")
+        args.utilization = round(float(value[0]) * 100, 6) if value else 53.0
+    if args.utilization_tolerance is None:
+        value = settings.get("utilization_tolerance")
+        args.utilization_tolerance = float(value[0]) if value else 3.0
 
 
 def layer_top(value):
@@ -584,13 +597,11 @@ def layer_top(value):
     return max(numbers) if numbers else None
 
 
-def check_settings(report, args):
-    settings = read_settings(args.settings)
-
+def check_settings(report, args, settings):
     def setting(name):
         value = settings.get(name)
         if value is None:
-            report.check(f"setting {name}", False, f"not set in {args.settings}")
+            report.check(f"setting {name}", False, f"not set in {' '.join(args.settings)}")
         return value
 
     value = setting("core_utilization")
@@ -622,8 +633,10 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
-    parser.add_argument("--utilization", type=float, default=53.0)
-    parser.add_argument("--utilization-tolerance", type=float, default=3.0)
+    parser.add_argument("--utilization", type=float,
+                        help="starting utilization target in percent; core_utilization of the settings where not given")
+    parser.add_argument("--utilization-tolerance", type=float,
+                        help="percentage points; utilization_tolerance of the settings, or 3, where not given")
     parser.add_argument("--aspect", type=float, default=1.4)
     parser.add_argument("--aspect-tolerance", type=float, default=0.07)
     parser.add_argument("--macros", type=int, default=10)
@@ -634,8 +647,11 @@ def main():
     parser.add_argument("--require-scan", action="store_true")
     parser.add_argument("--spare-pattern", nargs="+", default=[],
                         help="name patterns of spare scan flops, which stay off the chains and are counted apart")
-    parser.add_argument("--settings", help="the flow's settings, held to the same targets")
+    parser.add_argument("--settings", nargs="+", default=[],
+                        help="the flow's settings files in the order the flow reads them, held to the same targets")
     args = parser.parse_args()
+    settings = read_settings(args.settings)
+    utilization_targets(args, settings)
 
     lef = Lef()
     for path in args.lef:
@@ -643,7 +659,7 @@ def main():
     layout = Def(args.layout)
     report = Report()
     if args.settings:
-        check_settings(report, args)
+        check_settings(report, args, settings)
     if layout.die is None:
         report.check("def", False, f"{args.layout} has no DIEAREA")
     else:

@@ -28,6 +28,39 @@ def doctored_copy(source, target):
         handle.write(text)
 
 
+def sram_moved(source, target):
+    """A copy of a placed layout with its first SRAM one site further east."""
+    with open(source) as handle:
+        text = handle.read()
+    site = re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY \d+ STEP (\d+) ", text, re.M)
+    macro = re.search(r"^\s*- \S+ fakeram7_256x256 \+ (?:FIXED|PLACED) \( (-?\d+) ", text, re.M)
+    if not site or not macro:
+        raise LookupError(f"no ROW step or no SRAM in {source}")
+    text = text[:macro.start(1)] + str(int(macro.group(1)) + int(site.group(1))) + text[macro.end(1):]
+    with open(target, "w") as handle:
+        handle.write(text)
+
+
+def released_cases(args, python, utilization):
+    """The release digest comparison and the utilization targets of two levels, on a released layout."""
+    work = args.out
+    placed = os.path.join(args.released_layout, "3_place.def")
+    floorplan = os.path.join(args.released_layout, "2_floorplan.def")
+    moved = os.path.join(work, "release_sram_moved.def")
+    compare = python + [os.path.join(CHECKS, "release_layout.py"), "--digests", args.digests, "--extract",
+                        args.extract, "compare", "--level", args.released_level]
+    return [
+        ("release_layout as released", compare + [f"3_place={placed}"], True, r"md5 (\w+), recorded \1"),
+        ("release_layout SRAM moved", compare + [f"3_place={moved}"], False,
+         r"miss: 3_place: SRAM \S+ at .* moved \+0\.054, \+0\.000 um", lambda: sram_moved(placed, moved)),
+        ("utilization released targets", utilization + ["--settings"] + args.released_settings
+         + ["--floorplan", floorplan, "--final", placed], True, r"accepted 51 to 55%"),
+        ("utilization compact targets", utilization + ["--settings"] + args.compact_settings
+         + ["--floorplan", floorplan, "--final", placed], False,
+         r"miss: starting utilization 5\d\.\d\d% outside 68\.5 to 71\.5%"),
+    ]
+
+
 def cases(args):
     inputs = args.inputs
     work = args.out
@@ -140,7 +173,7 @@ def cases(args):
          False, r"miss: workload: only \d+\.\d% of pins annotated from the trace.*miss: no breakdown"),
         ("power missing", power + ["--netlist", f"{inputs}/absent.v", "--out", f"{work}/power_absent"], False,
          r"missing netlist"),
-    ]
+    ] + released_cases(args, python, utilization)
 
 
 def main():
@@ -154,6 +187,14 @@ def main():
     parser.add_argument("--simulate", default="tools/simulate")
     parser.add_argument("--cache", default=os.path.join("build", "checks", "cache"))
     parser.add_argument("--define", nargs="*", default=[], help="macros of the RTL, for the good four-state run")
+    parser.add_argument("--released-layout", required=True, help="folder of a released level's 2_floorplan.def and "
+                        "3_place.def")
+    parser.add_argument("--released-level", required=True)
+    parser.add_argument("--digests", required=True, help="the release digests")
+    parser.add_argument("--extract", required=True, help="the SRAMs and pins of the released layouts")
+    parser.add_argument("--released-settings", nargs="+", required=True, help="the released level's settings files")
+    parser.add_argument("--compact-settings", nargs="+", required=True,
+                        help="the compact derivative's settings files, whose target the released layout misses")
     parser.add_argument("--only", nargs="*", default=[])
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
