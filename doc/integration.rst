@@ -43,6 +43,49 @@ clock must meet the grade's period on both clocks, with cfg_clk at half rate
 from the same root as before. The grade's static drop is taken with each SRAM
 at 3.4 mW (the same energy per read at the faster clock).
 
+Compact derivative
+------------------
+
+The compact derivative (level ``bluegill_csm_compact``, ``make GRADE=compact
+...``) is the 1.06 GHz grade's RTL, function, clocks, modes, port names and
+port budgets in a smaller outline, for a chip whose slot for the matcher is
+about a quarter smaller. It is not a drop-in replacement for either grade.
+
+=======================  ==============================================  ===========================================
+Item                     1.06 GHz grade                                  Compact derivative
+=======================  ==============================================  ===========================================
+make                     ``make ...``                                    ``make GRADE=compact ...``
+Design description       ``design.json``                                 ``designs/bluegill_csm_compact.json``
+Constraints              ``constraints/bluegill_csm.*``                  ``constraints/bluegill_csm_compact.*``
+Layout settings          ``flow/bluegill_csm/config.tcl``                the same, then ``grade_compact.tcl``
+Sign-off configuration   ``signoff/bluegill_csm.toml``                   ``signoff/bluegill_csm_compact.toml``
+Views                    ``build/views/``                                ``build/views_compact/``
+Die                      309.96 x 221.40 um (68,625 um2)                 267.624 x 191.16 um (51,159 um2)
+Core                     305.64 x 217.08 um                              263.304 x 186.84 um, 2.16 um margins
+SRAM derate in the SDCs  10%                                             40%
+Spare islands            60 (10 by 6)                                    48 (12 by 4)
+=======================  ==============================================  ===========================================
+
+What differs for a chip that takes the derivative:
+
+* Outline. The die is 267.624 by 191.16 um, 1.4 to 1, and the supply pins are
+  again the M9 straps at a 21.6 um pitch, over the smaller die.
+* Pins. Each port is on the same edge as in the grades (point and result west,
+  AXI4-Lite, irq and grid north, clocks, resets and test south), at positions
+  of its own. The 102 west pins lie between 77.07 and 114.26 um from the south
+  edge: 35 on M4 within the band between the macro rows and 67 on M6, which
+  also run over the point SRAMs' west ends. The chip's routes to them therefore
+  come in on M4 and M6 over a span of about 37 um, not the released grades'
+  15 um band. The north pins keep their split at the west edge of bank 0
+  (79.60 um). The LEF of ``build/views_compact/`` gives every pin's box.
+* Views. The derivative ships its own GDS, LEF, Liberty models at SS and FF,
+  netlist, SPEF and the SDC of each mode and corner, with the same file names
+  as the grades' views. Its timing models and SDCs hold its own clock
+  arrivals, so no view of either grade stands in for it.
+* Neighbours and clocks. The port budgets, the clocks (core_clk 943 ps,
+  cfg_clk at half rate from the same root), the reset bound and the scan shift
+  clock are the 1.06 GHz grade's.
+
 Views
 -----
 

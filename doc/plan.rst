@@ -577,3 +577,80 @@ SRAM read paths keep 137 ps or more at placement with the 40% derate, so no
 register was added at the SRAM outputs. The tree, the SRAMs' early aim and the
 hold repair are rebuilt on the grade's netlist by the same scripts. Each SRAM
 is taken at 3.4 mW for the static drop.
+
+Compact derivative at 70% utilization
+-------------------------------------
+
+The compact derivative, ``bluegill_csm_compact``, is the 1.06 GHz grade's RTL,
+clocks, modes, port names and port budgets in an outline about a quarter
+smaller, for a chip whose floorplan has a smaller slot for the matcher. It is
+not a drop-in replacement: its pins are on the same edges at positions of its
+own, and it has its own views. Its SRAMs are derated 40%, as for the 1.2 GHz
+grade. Every rule below is chosen by the level's settings
+(``flow/bluegill_csm/grade_compact.tcl``), and without them the floorplan,
+placement and spare scripts run exactly the released commands.
+
+Outline. On the frozen netlist the cells and macros take 33,910 um2 before
+scan (5,980 of cells and 27,930 of macros). At 70% the core needs 48,443 um2,
+which at 1.4 to 1 is 186.0 um high. That is also the least height that two
+macro rows and an 18 um band allow (2 x 84 + 18 um). Rounded up to 692 rows,
+4 more than a multiple of 8 as in the first floorplan, the core is 186.84 um
+high and 4,876 sites (263.304 um) wide, and the die 267.624 x 191.16 um
+(51,159 um2, 1.400 to 1). The next legal height, 700 rows, gives 52,322 um2,
+outside the specification's die area. The core is therefore fixed at 4,876
+sites by 692 rows (``fixed_core``) whatever this level's own synthesis gives;
+its netlist takes 33,924 um2, and the floorplan reads 69.8% before scan.
+
+Channels. The channels share 263.304 - 5 x 33.25 = 97.05 um. The rotator,
+point input and search controller read and write the point SRAMs and are sized
+into the point channel (``point_channel_units``): 2,666 um2 of synthesized
+cells at the channel density of 0.5 over both macro rows (2 x 84 um) need
+35.7 um with the halos. Each bank channel is sized, as before, from the logic
+that feeds its two banks' registers (508 to 519 um2, 16.4 um at most, so the
+18 um minimum holds). The remaining 9.8 um is shared by all three channels.
+
+=====================  ====================  ====================
+Figure                 1.06 GHz grade        Compact derivative
+=====================  ====================  ====================
+Core                   305.64 x 217.08 um    263.304 x 186.84 um
+Die                    309.96 x 221.40 um    267.624 x 191.16 um
+Centre band            49.1 um               18.84 um
+Point channel          46.5 um               44.2 um
+Bank channels          46.5 um each          26.4 um each
+Utilization            51.7% before scan     69.8% before scan
+=====================  ====================  ====================
+
+The macro rows, their west-to-east order and the orientations are those of the
+first floorplan, since they follow the data flow. The band keeps what must lie
+between the rows: the lanes' return registers, the crossbar's last stage and
+the score sum. The lanes and their request registers are expected at the inner
+ends of the bank channels beside the arbiters.
+
+West pins. The 36 point and 66 result pins do not fit in the band. Between the
+halos it is 14.84 um, which holds 35 pins on M4 (every 0.432 um) and 34 on M6
+(every 0.448 um). The point SRAMs block only M1 to M4, so the west pins also
+take M6 slots over the SRAMs' west ends, in a span of 46 um centred on the band
+(``west_pin_span``), nearest the band first and clear of the M6 supply straps.
+Pin placement first orders the pins, and the script then moves them to those
+slots in the same order: 35 on M4 and 67 on M6, from 77.07 to 114.26 um. Before
+any pin is placed the script counts the slots on each edge against its pins and
+stops with both counts where they do not fit (``make GRADE=compact
+floorplan-pin-fault`` holds the pins to the band and stops on 102 pins for 69
+slots). The north pins (107 AXI4-Lite and irq pins for 363 slots, 259 grid pins
+for 856) and the 22 south pins fit with room.
+
+Power grid. The straps keep the first floorplan's pitches (M5 and M6 every
+5.4 um, M7 every 10.8 um, M8 and M9 every 21.6 um), so each cell and SRAM sees
+the same grid around it, and the M9 straps over the smaller die are again the
+block's supply pins. The ten SRAMs still draw 3 mW each, now in three quarters
+of the area, so the drop rises. The flow's own analysis reads 1.49% on VDD and
+1.34% on VSS at SS against 0.82% and 0.81% for the 1.06 GHz grade, inside the
+3% limit, and the sign-off's figure is in the run record.
+
+Spares. The 60 islands of the released grades do not fit on a 10 by 6 grid
+here, whose lattice points in the narrower channels mostly fall on the SRAM
+halos and taps. The derivative takes 48 islands on a 12 by 4 grid, near the
+released count per area. Neither 4,876 sites nor 692 rows is a whole number of
+half pitches, so the lattice steps are rounded up to whole sites and rows and
+the lattice is centred on the core (``spare_lattice_round_up``), which keeps
+any two islands at least half a pitch apart.

@@ -45,3 +45,26 @@ bluegill_csm_1200,setup_slack_ns,0.04075
 bluegill_csm_1200,synth_cells,42813
 bluegill_csm_1200,timed_endpoints,38535
 bluegill_csm_1200,wire_length_um,746751
+bluegill_csm_compact,bench_cycles,81261
+bluegill_csm_compact,bench_idle_end_ns,22431
+bluegill_csm_compact,bench_idle_start_ns,11115
+bluegill_csm_compact,bench_lookup_rate_pct,74
+bluegill_csm_compact,bench_partial_busy_pct,24
+bluegill_csm_compact,bench_partial_end_ns,76131
+bluegill_csm_compact,bench_partial_start_ns,5018
+bluegill_csm_compact,bench_workload_end_ns,76557
+bluegill_csm_compact,bench_workload_start_ns,11035
+bluegill_csm_compact,cell_area_um2,8182.88
+bluegill_csm_compact,core_area_um2,49195.7
+bluegill_csm_compact,die_area_um2,51159
+bluegill_csm_compact,die_aspect,1.4
+bluegill_csm_compact,excepted_endpoints,4060
+bluegill_csm_compact,exceptions,7
+bluegill_csm_compact,hold_slack_ns,0.012571
+bluegill_csm_compact,max_delays_ns,8.443
+bluegill_csm_compact,period_ns,0.943
+bluegill_csm_compact,power_mw,57.0282
+bluegill_csm_compact,setup_slack_ns,0.046643
+bluegill_csm_compact,synth_cells,42432
+bluegill_csm_compact,timed_endpoints,38535
+bluegill_csm_compact,wire_length_um,712415
