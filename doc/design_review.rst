@@ -23,7 +23,9 @@ unload on a small netlist with a good, a missing and two wrong latches, and
 ran the changed checks on the 1.2 layout. Findings V1 to V5 come from the
 review of the plan for the 1.2 GHz speed grade (``bluegill_csm_1200``) and its
 limits, made by reading, before the grade's constraints and settings were
-written.
+written. Findings C1 to C3 come from the review of the plan for the
+compact derivative (``bluegill_csm_compact``) and its limits, made by reading
+and arithmetic before its settings were written.
 
 Bench runs are named by their plusarg, and all twelve pass on the RTL in the
 sign-off's bench check (run record R03). Model tests are functions of
@@ -409,3 +411,41 @@ sign-off's bench check (run record R03). Model tests are functions of
        configuration.
      - release 1.3's layout rebuilt byte-equal (6_final.def md5 743545ee)
        on the final commit (R22)
+   * - C1
+     - The band of the 692-row core is 14.84 um between the macro halos and
+       holds 69 pins at the released spacing, against 102 point and result
+       pins, so pin placement stops at the floorplan; the band cannot grow
+       inside the outline.
+     - major
+     - The west pins take the band's M4 and M6 slots and further M6 slots over
+       the point SRAMs' west ends (``west_pin_span`` of 46 um), and the
+       floorplan script counts the slots on each edge against the pins before
+       placing them.
+     - the derivative's floorplan with all 102 west pins placed (35 on M4, 67
+       on M6) and its sign-off (R25); ``make GRADE=compact
+       floorplan-pin-fault``, which stops on 102 pins for 69 slots, in CI
+   * - C2
+     - Sizing the point channel from its logic in the shared floorplan script
+       would move banks 0 to 6 of both released grades, nothing compared a
+       released layout with its digest, and the floorplan check read the
+       shared 53% target.
+     - major
+     - Every rule of the derivative is chosen by its own settings; the 1.2 GHz
+       grade's settings fix its point channel at 46.46 um; CI compares both
+       released grades' floorplan and placement DEFs with digests recorded
+       from release 1.4; the checks merge each level's settings.
+     - ``make check-release-layout`` for both grades in CI, whose fault test
+       fails on an SRAM moved by one site (``make checks-selftest``); both
+       released layouts rebuilt byte-equal (743545ee, ebfd048b) in the release
+       run R26
+   * - C3
+     - The plan's height rule gives 700 rows, over the die-area goal, once the
+       cells before scan grow 5% over the frozen netlist, and the first goal
+       range admitted a 684-row outline that the rule never makes.
+     - major
+     - The derivative's settings fix the core at 4,876 sites by 692 rows, the
+       locked die-area goal admits only that core, and the utilization check
+       holds the measured figure to 70% within 1.5 points.
+     - the sign-off's goals (51,159 um2, 1.400:1, R25);
+       ``make GRADE=compact check-utilization`` (71.00%), whose self-test
+       fails on a released layout at 52.62%
