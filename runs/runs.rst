@@ -26,9 +26,13 @@ R20    8525d12   release      +60.9 ps  0        +15.6 ps  0         0          
 R21    c652788   sign-off     +40.8 ps  0        +15.1 ps  0         0          8,256 um2
 R22    5e12421   release      +40.8 ps  0        +15.1 ps  0         0          8,256 um2
 R23    d211783   release      +40.8 ps  0        +15.1 ps  0         0          8,256 um2
+R24    9067351   throughput   -         -        -         -         -          -
+R25    fa4f45e   sign-off     +46.6 ps  0        +12.6 ps  0         0          8,183 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
 R21 to R23 are of the 1.2 GHz grade (833 ps); R22 also signed off the 1.06 GHz grade again (+60.9 ps, +15.6 ps).
+R25 and later sign-off rows are of the compact derivative (943 ps, 51,159 um2); R24 is an analysis
+of the lookup rate on the RTL.
 WNS and hold of R03, R05, R07, R08 and R10 to R23 are the sign-off's, with extracted parasitics and 5%
 OCV; R02 and R06 are the flow's own. DRC counts markers beyond the stock rules
 in the sampled windows. Records: ``r01_first_synthesis.rst``,
@@ -44,4 +48,6 @@ release 1.2 by a metal-only change, with the trial that failed equivalence),
 P11, and the hand-off SDC of each corner), ``r20_release.rst`` (R20: release 1.3 from a clean
 checkout, with DRC draws on its layout).
 ``r21_grade_1200.rst`` (R21: the 1.2 GHz grade, with placed trials T0 to T2 and release 1.3's SRAM
-paths at a 40% derate), ``r22_release.rst`` (R22: both grades from a clean checkout, and R23: the 1.2 GHz grade after the hand-off SDC fix).
+paths at a 40% derate), ``r22_release.rst`` (R22: both grades from a clean checkout, and R23: the 1.2 GHz grade after the hand-off SDC fix),
+``r24_throughput.rst`` (R24: the bench's workload through the throughput model, and the RTL's cycles by class),
+``r25_compact.rst`` (R25: the compact derivative, with placed trial C1 and the three layouts side by side).
