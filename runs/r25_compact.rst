@@ -131,7 +131,12 @@ cells 0.49 mW, where the 1,132 more hold buffers switch with their data.
 So the derivative misses the project's own cell-power goals of release 1.1
 (11.63, 1.37 and 3.52 mW), which the check holds it to because its clocks
 are the 1.06 GHz grade's, and ``check-power`` fails as a listed miss. The
-tree's extra power was not traced to its buffers, and no recovery was tried.
+tree has 669 buffers against release 1.3's 657, among them 48 BUFx12f
+against 40 and 375 BUFx6f against 355 (counted in both final netlists); at
+about 17 uW for a BUFx12f and 5 to 9 uW for the smaller buffers at TT, as
+release 1.3's record measured them, that is about the 0.26 mW. Why the tree
+builder chose more and larger buffers on the smaller die was not traced,
+and no recovery was tried.
 
 Hold buffers
 ------------
