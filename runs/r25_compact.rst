@@ -155,15 +155,32 @@ Other                      1,476       1,269      1,994
 Total                      6,184       6,499      7,316
 =========================  ==========  =========  ==========
 
-The tree stage inserted 4,029 and the repair on the routed layout 3,287 (for
-463 endpoints), against 3,117 and 3,067 on the 1.06 GHz grade. The count
-misses the project's own goal of 6,489 (release 1.1's count) by 827, and the
-check fails as a listed miss. The classes that grew are those whose minimum
-paths can get shorter with the die (SRAM input pins, input ports and
-register-to-register paths), while the clock insertion at FF stays about the
-same (117.8 to 172.9 ps). That cause is read from the classes and the
-floorplan only; single paths were not traced, and no change to the hold
-repair was tried.
+The tree stage inserted 4,029 and the repair on the routed layout 3,287,
+against 3,117 and 3,067 on the 1.06 GHz grade. The count misses the
+project's own goal of 6,489 (release 1.1's count) by 827, and the check fails
+as a listed miss.
+
+A trace of every chain in both final netlists, timed at FF on copies of both
+layouts (``runs/r25_hold_trace.txt``, scripts in ``scripts/hold_trace/``),
+puts the growth on clock arrivals, not on wires or the derate:
+
+* input ports into the grid loader and point input, +438: the reference
+  register for the ports arrives 12.9 ps earlier (120.0 against 133.0 ps at
+  FF) while the registers that catch the ports do not, so each grid_tdata
+  endpoint now takes 3.60 buffers instead of 2.27;
+* g_table to work_table in the registers, +466 on the same 470 endpoints:
+  the launch clock moved 11.4 ps earlier and the capture clock 7.8 ps, and the
+  shorter shared clock path gives about 5 ps less pessimism removal;
+* SRAM input pins, +400: bank 3's clock gate was hung 12.2 ps past its target
+  by the tree stage and is the latest bank at FF (323 buffers at bank 3), and
+  the point SRAMs lose 2 to 3 ps of pessimism removal.
+
+The rotator (-169), scan inputs (-154) and axil_wdata (-58) offset part of it.
+For the groups that grew, data delay and driver-to-pin distance are within
+1.3 ps and 2.6 um of the 1.06 GHz grade's, and the 40% derate scales only the
+SRAMs' clock-to-output arcs, which start no chain. Why the tree builder gave
+this shape was not traced, and no change to the tree or the hold repair was
+tried.
 
 Scan and spares
 ---------------

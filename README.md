@@ -141,9 +141,11 @@ releases.
   1.37 and 3.52 mW that it shares with the 1.06 GHz grade, so `make GRADE=compact checks-all` fails
   its hold-buffer and power checks. The specification's power ratios, gating and block limits hold.
   Against release 1.3 the tree draws 0.26 mW more (669 buffers against 657, 48 BUFx12f against
-  40) and combinational cells, among them 1,132 more hold buffers, 0.49 mW. Why the tree builder
-  chose more and larger buffers, and which paths needed the extra hold buffers, was not traced, and
-  no recovery was tried (`runs/r25_compact.rst`).
+  40) and combinational cells, among them 1,132 more hold buffers, 0.49 mW. A trace of the hold
+  buffers puts their growth on clock arrivals: the ports' reference register 12.9 ps earlier than
+  the grid loader's, g_table's clock 3.6 ps earlier against work_table's, and bank 3's SRAM gate 12.2
+  ps late (`runs/r25_hold_trace.txt`). Why the tree builder gave that shape and chose more and
+  larger buffers was not traced, and no recovery was tried (`runs/r25_compact.rst`).
 * The compact derivative's global route ended 14 tracks over the router's adjusted capacity on 12
   gcell edges at the east bank channel's north mouth, under the grid pins; detailed routing ended
   with 0 violations, but the plan's rule of no overflow before detailed routing was not met
