@@ -194,9 +194,9 @@ every SRAM clock gate within 15.1 um of an island.
 Checks not run or not met
 -------------------------
 
-* DRC: R25's draw, seeds 1 and 2 (``--only drc --seed N`` on a copy of the
-  layout folder) and the release run R26's draw checked 196 of the die's
-  540 windows, with 0 markers beyond the stock rules; 240 of the 432 windows
+* DRC: R25's draw, seeds 1 to 4 (``--only drc --seed N`` on a copy of the
+  layout folder) and the release run R26's draw checked 229 of the die's
+  540 windows, with 0 markers beyond the stock rules; 208 of the 432 windows
   with signal wires were never drawn (``runs/r25_drc_windows.txt``).
 * Hold buffers: 7,316 against the project's goal of 6,489, as above.
 * Cell power: 12.284, 1.416 and 3.693 mW against the project's goals of

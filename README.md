@@ -85,7 +85,7 @@ in shift is the sign-off's shift slack, which lies at an output port; its items 
 | Pins | edges of the specification; 1.2 GHz grade the 1.06 GHz grade's | met | equal in layer, box and position (`make GRADE=1200 check-dropin`) | same edges, own positions; 102 west pins on M4 and M6 over 37 um |
 | Static IR drop per rail | at most 3% (SRAMs at 3 mW; 3.4 mW; 3 mW) | 0.54% VDD, 0.47% VSS | 0.59% VDD, 0.54% VSS | 0.65% VDD, 0.57% VSS |
 | Layers | signals M1-M7, M8-M9 power | met | met | met |
-| DRC | no class beyond a stock block's | none in the 352 windows of R19's draw and seeds 1 to 7 | none in the 241 windows of R21's draw and seeds 1 and 2 | none in the 196 of 540 windows of R25's draw, seeds 1 and 2 and R26's draw |
+| DRC | no class beyond a stock block's | none in the 352 windows of R19's draw and seeds 1 to 7 | none in the 241 windows of R21's draw and seeds 1 and 2 | none in the 229 of 540 windows of R25's draw, seeds 1 to 4 and R26's draw |
 | LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes |
 | Scan | full scan, 8 chains within 2% | 8 chains of 1,018 to 1,019, shift and capture | the same | the same |
 | Spares | an island within 45 um of every register and SRAM clock gate | 34.6 um, 19.1 um | 34.6 um, 18.9 um | 31.6 um, 15.1 um (48 islands) |
@@ -150,8 +150,8 @@ releases.
   gcell edges at the east bank channel's north mouth, under the grid pins; detailed routing ended
   with 0 violations, but the plan's rule of no overflow before detailed routing was not met
   (`runs/r25_congestion_excerpt.txt`).
-* DRC on the compact derivative was drawn on 196 of its 540 windows (R25's own draw, seeds 1 and 2,
-  and R26's draw, `runs/r25_drc_windows.txt`); 240 of its 432 windows with signal wires were never
+* DRC on the compact derivative was drawn on 229 of its 540 windows (R25's own draw, seeds 1 to 4,
+  and R26's draw, `runs/r25_drc_windows.txt`); 208 of its 432 windows with signal wires were never
   drawn.
 * The 1.2 GHz grade has 6,499 hold buffers against the project's goal of 6,489 (release 1.1's count),
   so `make GRADE=1200 checks-all` fails its hold-buffer check. The SRAM input pins gain 267 and the
