@@ -28,6 +28,7 @@ R22    5e12421   release      +40.8 ps  0        +15.1 ps  0         0          
 R23    d211783   release      +40.8 ps  0        +15.1 ps  0         0          8,256 um2
 R24    9067351   throughput   -         -        -         -         -          -
 R25    fa4f45e   sign-off     +46.6 ps  0        +12.6 ps  0         0          8,183 um2
+R26    9ca752f   release      +46.6 ps  0        +12.6 ps  0         0          8,183 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
 R21 to R23 are of the 1.2 GHz grade (833 ps); R22 also signed off the 1.06 GHz grade again (+60.9 ps, +15.6 ps).
@@ -50,4 +51,5 @@ checkout, with DRC draws on its layout).
 ``r21_grade_1200.rst`` (R21: the 1.2 GHz grade, with placed trials T0 to T2 and release 1.3's SRAM
 paths at a 40% derate), ``r22_release.rst`` (R22: both grades from a clean checkout, and R23: the 1.2 GHz grade after the hand-off SDC fix),
 ``r24_throughput.rst`` (R24: the bench's workload through the throughput model, and the RTL's cycles by class),
-``r25_compact.rst`` (R25: the compact derivative, with placed trial C1 and the three layouts side by side).
+``r25_compact.rst`` (R25: the compact derivative, with placed trial C1 and the three layouts side by side),
+``r26_release.rst`` (R26: release 1.5 from clean checkouts, with both released grades rebuilt byte-equal).
