@@ -179,8 +179,13 @@ The rotator (-169), scan inputs (-154) and axil_wdata (-58) offset part of it.
 For the groups that grew, data delay and driver-to-pin distance are within
 1.3 ps and 2.6 um of the 1.06 GHz grade's, and the 40% derate scales only the
 SRAMs' clock-to-output arcs, which start no chain. Why the tree builder gave
-this shape was not traced, and no change to the tree or the hold repair was
-tried.
+this shape was not traced. One trial on the tree was made in a scratch build:
+with ``sram_trials`` at 12 instead of 6 the layout came out byte-equal
+(6_final.def md5 3201da62), since the bank gates hang on the leaf nets of the
+ungated tree nearest their pins whatever the number of nets timed. Against
+the mean register arrival of 221.2 ps at SS, banks 0, 3, 4 and 5 arrive at
+233.4 to 236.3 ps, bank 6 at 227.7 ps and banks 1, 2 and 7 at 217.0 to
+218.9 ps (tree stage log). No change to the hold repair was tried.
 
 Scan and spares
 ---------------
