@@ -2,8 +2,11 @@ Integration notes
 =================
 
 Bluegill-CSM is delivered as one hard macro, ``bluegill_csm``, of 309.96 by
-221.40 um. ``make views`` writes its views from the final layout into
-``build/views/`` (the 1.2 GHz grade's into ``build/views_1200/``, see Speed grades), and ``make signoff`` writes them as well. Figures below come from the layout of commit ca200ee (sign-off run R12,
+221.40 um, or as its compact derivative of 267.624 by 191.16 um (see Compact
+derivative). ``make views`` writes its views from the final layout into
+``build/views/`` (the 1.2 GHz grade's into ``build/views_1200/``, see Speed
+grades, and the compact derivative's into ``build/views_compact/``), and
+``make signoff`` writes them as well. Figures below come from the layout of commit ca200ee (sign-off run R12,
 release 1.1) unless another run is named. Releases 1.2 and 1.3 keep the pins,
 the outline and the power grid of 1.1; their own figures (R15, R18) are in the
 README and in their run records.
