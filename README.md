@@ -104,6 +104,8 @@ Goals that the project set itself beyond the specification:
 | Released placed layouts equal to release 1.4's (`make check-release-layout`) | met | met | no release to compare |
 
 Short excerpts of the sign-off reports are committed with the run records:
+`runs/r25_signoff_excerpt.txt` (R25), `runs/r26_release_excerpt.txt` (R26, with the own checks and the
+released grades' rebuilt md5s), `runs/r25_congestion_excerpt.txt` (R25's global route),
 `runs/r21_signoff_excerpt.txt` (R21), `runs/r19_signoff_excerpt.txt` (R19) and those of earlier
 releases.
 
