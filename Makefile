@@ -146,3 +146,35 @@ sram-risk:
 	SRAM_DERATE=$(SRAM_RISK_DERATE) SRAM_LIB_COPIES=$(SRAM_RISK_LIB_COPIES) \
 	SRAM_REPORT=$(abspath $(SRAM_RISK_DIR))/sram_paths_$(SRAM_RISK_DERATE).rpt \
 	$(OPENROAD) -no_splash -threads 1 -exit scripts/sram_paths.tcl
+
+# the flow's hold slack at FF against the sign-off's, endpoint by endpoint, on a copy of the final layout
+HOLD_GAP_SIGNOFF ?= build/signoff/$(DESIGN)
+HOLD_GAP_DIR ?= build/hold_gap/$(DESIGN)
+HOLD_GAP_MODES := func shift
+
+# the layout is read as it stands, and never rebuilt from here
+.PHONY: hold-gap
+hold-gap:
+	test -f $(BUILD)/6_final.odb && test -f $(BUILD)/6_final.def
+	cmp -s $(HOLD_GAP_SIGNOFF)/layout/final.def $(BUILD)/6_final.def \
+	    || { echo "hold-gap: $(HOLD_GAP_SIGNOFF) was not run on $(BUILD)/6_final.def"; exit 1; }
+	mkdir -p $(HOLD_GAP_DIR)/layout $(HOLD_GAP_DIR)/work
+	cp $(BUILD)/6_final.odb $(HOLD_GAP_DIR)/layout/6_final.odb
+	for mode in $(HOLD_GAP_MODES); do \
+	    LAYOUT_DIR=$(HOLD_GAP_DIR)/layout WORK_DIR=$(HOLD_GAP_DIR)/work LAYOUT_THREADS=1 HOLD_GAP_MODE=$$mode \
+	    HOLD_GAP_DB=$(HOLD_GAP_DIR)/layout/6_final.odb HOLD_GAP_TABLE=$(HOLD_GAP_DIR)/flow_$$mode.tsv \
+	    $(PNR) -no_splash -exit scripts/hold_gap/flow_hold.tcl > $(HOLD_GAP_DIR)/flow_$$mode.log 2>&1 \
+	        || { tail -20 $(HOLD_GAP_DIR)/flow_$$mode.log; exit 1; }; \
+	    HOLD_GAP_SIGNOFF=$(HOLD_GAP_SIGNOFF) HOLD_GAP_MODE=$$mode HOLD_GAP_TABLE=$(HOLD_GAP_DIR)/signoff_$$mode.tsv \
+	    HOLD_GAP_PATHS=$(HOLD_GAP_DIR)/signoff_$$mode.rpt \
+	    $(OPENROAD) -no_splash -threads 1 -exit scripts/hold_gap/signoff_hold.tcl > $(HOLD_GAP_DIR)/signoff_$$mode.log 2>&1 \
+	        || { tail -20 $(HOLD_GAP_DIR)/signoff_$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_gap/compare.py --dir $(HOLD_GAP_DIR) --signoff $(HOLD_GAP_SIGNOFF) --level $(DESIGN) \
+	    --layout-def $(BUILD)/6_final.def --flow-timing $(WORK_DIR)/reports/6_final.timing
+
+# the comparison must fail on a changed worst slack, an unparsed line and an empty table; reads hold-gap's outputs
+.PHONY: hold-gap-selftest
+hold-gap-selftest:
+	$(PYTHON) scripts/hold_gap/test_compare.py --dir $(HOLD_GAP_DIR) --signoff $(HOLD_GAP_SIGNOFF) --level $(DESIGN) \
+	    --layout-def $(BUILD)/6_final.def --flow-timing $(WORK_DIR)/reports/6_final.timing
