@@ -424,6 +424,57 @@ registers gets an 18 ps balance buffer for each whole step by which they come
 early against the mean; the port control registers are among them, and the
 port budgets count from the mean.
 
+Hold repair and gate alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired twice, at the tree stage on placement estimates and again on
+the routed and extracted layout, and each repair stops at a margin above zero
+so that the sign-off, which extracts the layout again, still reads a positive
+slack. The margin is derived from the difference between the two views. Run
+record R27 timed every endpoint within 30 ps of failing at FF on the three
+layouts of release 1.5, once as the flow's final stage sees it and once with
+the sign-off's own netlist, FF parasitics, SDC and libraries (``make
+hold-gap``, whose second session reproduces the sign-off's hold report path
+for path). Over 26,855 endpoints the sign-off read at most 6.2 ps below the
+flow (99th percentile 3.5 ps, in both modes), so the margin is 7 ps on every
+level. Up to release 1.5 it was 15 ps, set from an estimate of about 3 ps, and
+it put a buffer on 1,500 to 1,800 scan inputs whose extracted slack before
+repair was already 11 to 16 ps (run record R25).
+
+The port budgets count from the mean register arrival, and a capture register
+that comes late against it needs hold buffers on every bit of its port. The
+gates of the registers that capture from the point, grid and result inputs or
+launch to their outputs are found from the ports by the timer, and each hangs
+on the ungated tree net that brings its registers' mean arrival closest to the
+clock's mean. A capture register that comes early spends setup slack, of which
+the port budgets leave plenty, so an early miss of such a gate counts half.
+The work table copies the grid table at the start of each match and is one
+group of 520 registers behind one gate, two buffer levels deep, while the grid
+table's 40 byte gates drive their registers directly. On its own leaf net the
+work table came 13 ps after the mean and 22 ps after the grid table on the
+compact derivative, and took 1,177 hold buffers (run record R25). Its gate is
+aligned in the same way, and on the compact derivative it lands on the net
+that also feeds the grid table's gates, so the two groups share that branch.
+
+A moved gate is tried on the best four nets by the wire estimate and on its
+present net, each timed with the gate hung there, and the best is kept. A net
+takes at most one moved register gate, since a leaf net loaded with several
+comes late for all of them. Where the best net comes early, the gate hangs on
+it through up to two balance buffers of about 15 ps at SS. The SRAM gates take
+the same steps with eight timed nets, and a bank SRAM's gate may reach 60 um,
+since branches of 48 and 58 um timed within 1 ps of their target where every
+net within 40 um missed by 12 to 14 ps (run record R27). After every gate has
+moved once, each gate still beyond 5 ps of its target is tried again on the
+loads as they then are. The tree stage writes every gate's target and arrival
+to ``reports/4_cts.gates`` and names each one still beyond 5 ps in a warning
+in its log.
+
+Once hold is repaired, the tree stage gives the setup slack above the 35 ps
+repair margin back as smaller cells and as LVT in place of SLVT
+(``repair_timing -recover_power``), before the routes are drawn. On the compact
+derivative this took 0.105 mW of full-load and 0.04 mW of idle cell power (run
+record R27).
+
 Spare cells
 -----------
 
@@ -530,9 +581,11 @@ The other scan ports belong to core_clk.
 A scan input whose flop hangs on another clock net than the flop before it
 needs hold buffers, because the derates part the two branches below their
 common point, and those buffers switch with the functional data. So after the
-clock tree each chain keeps its flops and ends, and every stretch of 64 flops
+clock tree each chain keeps its flops and ends, and every stretch of 256 flops
 is regrouped by the clock net at the flops, the groups in order of falling
-arrival. The latch splits chain 7 in two, and each part is regrouped alone
+arrival. Stretches of 64 flops, as up to release 1.5, left 870 scan-in hold
+buffers on the compact derivative against 555, for 1.9% more wire and the same
+cell power (run record R27). The latch splits chain 7 in two, and each part is regrouped alone
 with its own ends, so the latch stays between the last cfg_clk flop and the
 first core_clk flop. In 1.0 the chains carried 5,455 hold buffers (run record R09).
 The reset synchronizers are the only flops left out. Shift runs at 100 MHz on

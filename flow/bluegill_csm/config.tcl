@@ -74,8 +74,10 @@ set scan_chains 8
 set cfg_chain 7
 set lockup_master DLLx1_ASAP7_75t_L
 set chain_strip 10.0
-# chains are regrouped by clock net after the tree, in stretches of this many flops
-set chain_window 64
+# chains are regrouped by clock net after the tree, in stretches of this many flops; 256 in place of 64 left
+# 555 scan-in hold buffers on the compact derivative against 870, for 1.9% more wire at the same cell power
+# (run record R27)
+set chain_window 256
 
 # placement
 set place_density 0.6
@@ -116,10 +118,27 @@ set sram_gate_delay 45.0
 set sram_early_pattern {^u_point_[xy]\M}
 set sram_clock_span 48.0
 set sram_early_weight 3.0
-set sram_gate_reach 40.0
+# branches of 48 and 58 um timed within 1 ps of their bank SRAM's target where the nets within 40 um came 12 to
+# 14 ps late, and the wire term overstates such branches by 4 to 8 ps, so timed trials choose among them
+set sram_gate_reach 60.0
 set sram_gate_detour 2.0
-# nets timed for each early SRAM's gate
-set sram_trials 6
+# nets timed for each SRAM's gate
+set sram_trials 8
+# the gates of the registers at these ports and of the work table, which copies the grid table at the start of
+# each match, are hung so that their registers meet the clock's mean arrival, each on the best of gate_trials
+# timed nets; every gate that lands beyond gate_tolerance of its target is named in the log and the gate report
+set aligned_ports {point_* grid_* result_*}
+set aligned_register_pattern {^u_registers\.work_table\M}
+set gate_trials 4
+set gate_tolerance 5.0
+# a gate whose best net comes early hangs on it through up to two balance buffers, each about this delay into one
+# gate clock pin at SS, and a pad counts as this many ps of miss, since it switches on every edge
+set gate_pad_delay 15.0
+set gate_max_pads 2
+set gate_pad_cost 1.0
+# a register that captures from an input port and comes early spends setup slack, of which the port budgets
+# leave plenty, while one that comes late needs hold buffers on every bit, so an early miss counts this much
+set capture_early_weight 0.5
 set clock_wire_delay 0.3
 set balance_buffer BUFx4f_ASAP7_75t_SL
 set balance_buffer_delay 18.0
@@ -130,10 +149,15 @@ set tree_slew 32.6
 set sink_cluster_size 20
 set max_insertion 350
 set max_skew 80
-# the sign-off's extraction reads hold about 3 ps below the flow's, so repair keeps margins on both checks; it
-# reads setup 10 to 16 ps above the flow's final figure, and the setup margin holds the sign-off at +42 ps or more
+# The sign-off read hold at FF up to 6.2 ps below the flow's final figure on the same endpoint, over the 26,855
+# endpoints within 30 ps of failing on the three released layouts (make hold-gap, run record R27), so the hold
+# margin is the next whole ps above that. The sign-off reads setup 10 to 16 ps above the flow's final figure, and
+# the setup margin holds the sign-off at +42 ps or more.
 set setup_margin 35
-set hold_margin 15
+set hold_margin 7
+# share of the setup slack above the margin that the tree stage gives back as cell power; on the compact
+# derivative it took 0.105 mW of full-load cell power and 0.04 mW idle (run record R27)
+set power_recovery 100
 
 # routing
 set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}

@@ -48,9 +48,7 @@ puts "$gated_roots root buffers after clock gates resized to $gated_root_buffer"
 # their inputs come from registers beside them. The point SRAMs take their write data from the point input
 # and the rotator, early in the tree, and the SRAM's 50 ps hold time would put a chain of hold buffers on
 # each of those 512 pins, so they aim sram_clock_span ahead of the latest register, inside the skew limit.
-# An early miss counts sram_early_weight times, since it spends skew, and a net beyond sram_gate_reach costs
-# sram_gate_detour ps a micron, since a long branch from high in the tree would load it and delay every
-# register.
+# An early miss of a point SRAM counts sram_early_weight times, since it spends skew.
 set block [ord::get_db_block]
 estimate_parasitics -placement
 set targets {}
@@ -60,21 +58,18 @@ foreach {iterm gate root clock} $sram_gates {
             [expr {[register_clock_latest $clock $clock_balance_corner] - $sram_clock_span}]]
     }
 }
+proc sram_weight {iterm} {
+    global sram_early_pattern sram_early_weight
+    expr {[regexp $sram_early_pattern [[$iterm getInst] getName]] ? $sram_early_weight : 1.0}
+}
 proc sram_target {iterm clock} {
     global targets sram_early_pattern
     lassign [dict get $targets $clock] mean early
     expr {[regexp $sram_early_pattern [[$iterm getInst] getName]] ? $early : $mean}
 }
 
-proc hang_gate {gate iterm parent} {
-    set clock_pin [$gate findITerm CLK]
-    if {[$clock_pin getNet] ne "NULL"} {
-        $clock_pin disconnect
-    }
-    $clock_pin connect $parent
-}
-
-# a first pass with the gate's nominal delay, a second with the delay measured from its clock pin to the SRAM
+# a first pass with the gate's nominal delay, a second with the delay measured from its clock pin to the SRAM,
+# in which the best few nets are hung and timed, since the wire term misjudges long branches by up to 11 ps
 set gate_delays {}
 foreach {iterm gate root clock} $sram_gates {
     $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
@@ -86,50 +81,13 @@ foreach {iterm gate root clock} $sram_gates {
 foreach pass {nominal measured} {
     foreach {iterm gate root clock} $sram_gates {
         set target [sram_target $iterm $clock]
-        set place [$gate getBBox]
-        set x [expr {([$place xMin] + [$place xMax]) / 2}]
-        set y [expr {([$place yMin] + [$place yMax]) / 2}]
-        set ranked {}
-        foreach candidate [tree_nets $root] {
-            set driver [$candidate getFirstOutput]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            set arrival [pin_arrival [get_pins [pin_name $driver]] $clock_balance_corner]
-            if {$arrival eq {}} {
-                continue
-            }
-            set box [[$driver getInst] getBBox]
-            set dx [expr {([$box xMin] + [$box xMax]) / 2}]
-            set dy [expr {([$box yMin] + [$box yMax]) / 2}]
-            set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
-            set reach [expr {$arrival + $clock_wire_delay * $distance + [dict get $gate_delays $gate]}]
-            set detour [expr {$sram_gate_detour * max(0.0, $distance - $sram_gate_reach)}]
-            set miss [expr {($reach < $target ? $sram_early_weight : 1.0) * abs($reach - $target) + $detour}]
-            lappend ranked [list $candidate $miss $detour]
-        }
-        if {$ranked eq {}} {
-            error "no clock tree net under [$root getName] for [$gate getName]"
-        }
-        set ranked [lsort -real -index 1 $ranked]
-        hang_gate $gate $iterm [lindex $ranked 0 0]
-
-        # the wire term misjudges the long branches that reach the early SRAMs by up to 11 ps, and those SRAMs
-        # set the early end of the skew, so the best few nets are tried and timed
-        if {$pass eq "measured" && [regexp $sram_early_pattern [[$iterm getInst] getName]]} {
-            set tried {}
-            foreach entry [lrange $ranked 0 [expr {$sram_trials - 1}]] {
-                lassign $entry candidate miss detour
-                hang_gate $gate $iterm $candidate
-                estimate_parasitics -placement
-                set at_sram [pin_arrival [get_pins [pin_name $iterm]] $clock_balance_corner]
-                lappend tried [list $candidate [expr {($at_sram < $target ? $sram_early_weight : 1.0)
-                    * abs($at_sram - $target) + $detour}] $at_sram]
-            }
-            set chosen [lindex [lsort -real -index 1 $tried] 0]
-            hang_gate $gate $iterm [lindex $chosen 0]
-            puts [format "trial: %s on %s, %.1f ps against %.1f ps, best of %d nets" [pin_name $iterm] \
-                [[lindex $chosen 0] getName] [lindex $chosen 2] $target [llength $tried]]
+        set ranked [rank_gate_nets $root $gate [dict get $gate_delays $gate] $target [sram_weight $iterm]]
+        hang_gate $gate [lindex $ranked 0 0] [lindex $ranked 0 3]
+        if {$pass eq "measured"} {
+            lassign [try_gate_nets $gate [list $iterm] $ranked $sram_trials $target [sram_weight $iterm]] \
+                net at_sram tried pads
+            puts [format "trial: %s on %s with %d pads, %.1f ps against %.1f ps, best of %d nets" [pin_name $iterm] \
+                [$net getName] $pads $at_sram $target $tried]
         }
     }
     estimate_parasitics -placement
@@ -138,9 +96,107 @@ foreach pass {nominal measured} {
         set at_sram [pin_arrival [get_pins [pin_name $iterm]] $clock_balance_corner]
         dict set gate_delays $gate [expr {$at_sram - $at_gate}]
         puts [format "%s pass: %s through %s from %s, %.1f ps against %.1f ps" $pass [pin_name $iterm] \
-            [$gate getName] [[[$gate findITerm CLK] getNet] getName] $at_sram [sram_target $iterm $clock]]
+            [$gate getName] [[gate_parent $gate] getName] $at_sram [sram_target $iterm $clock]]
     }
 }
+set gate_list {}
+foreach {iterm gate root clock} $sram_gates {
+    lappend gate_list [list $gate [list $iterm] [sram_target $iterm $clock] [sram_weight $iterm] $root \
+        "SRAM [[$iterm getInst] getName]"]
+}
+
+# The gates of the registers at the point, grid and result ports, and of the listed register groups, hang on
+# the ungated tree net that brings their registers' mean arrival closest to the clock's mean register arrival.
+# The port budgets count from that mean, and the groups exchange data with each other.
+set aligned_gates {}
+set capture_gates {}
+foreach inst [port_registers $aligned_ports input] {
+    set gate [clock_gate_of $inst]
+    if {$gate ne {}} {
+        dict set capture_gates [$gate getName] 1
+    }
+}
+foreach inst [concat [port_registers $aligned_ports] [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[regexp $aligned_register_pattern [$inst getName]] && [is_sequential $inst] ? $inst : [continue]} }]] {
+    set gate [clock_gate_of $inst]
+    if {$gate ne {}} {
+        dict set aligned_gates [$gate getName] $gate
+    }
+}
+# A gate moves only where it misses by more than gate_tolerance, the larger groups first, and each net takes
+# at most one moved gate and none that an SRAM gate hangs on, since a leaf net loaded with several gates comes
+# late for all of them.
+set ordered {}
+dict for {name gate} $aligned_gates {
+    lappend ordered [list $name $gate [llength [gate_sinks $gate]]]
+}
+set aligned_gates {}
+foreach entry [lsort -integer -decreasing -index 2 $ordered] {
+    dict set aligned_gates [lindex $entry 0] [lindex $entry 1]
+}
+puts "[dict size $aligned_gates] clock gates of port registers and register groups to align"
+set taken [lmap {iterm gate root clock} $sram_gates { gate_parent $gate }]
+dict for {name gate} $aligned_gates {
+    set parent [gate_parent $gate]
+    set clock [net_clock $parent]
+    set root [[[ord::get_db_block] findBTerm [get_full_name [get_property [get_clocks $clock] sources]]] getNet]
+    if {![dict exists $targets $clock]} {
+        dict set targets $clock [list [register_clock_mean $clock $clock_balance_corner] {}]
+    }
+    set target [lindex [dict get $targets $clock] 0]
+    set sinks [gate_sinks $gate]
+    set before [mean_arrival $sinks $clock_balance_corner]
+    set below [expr {$before - [pin_arrival [get_pins [pin_name [$gate findITerm CLK]]] $clock_balance_corner]}]
+    set weight [expr {[dict exists $capture_gates $name] ? $capture_early_weight : 1.0}]
+    lappend gate_list [list $gate $sinks $target $weight $root "[llength $sinks] registers"]
+    if {abs($before - $target) <= $gate_tolerance} {
+        continue
+    }
+    set ranked [rank_gate_nets $root $gate $below $target $weight $taken]
+    lassign [try_gate_nets $gate $sinks $ranked $gate_trials $target $weight] net after tried pads
+    if {$net ne $parent} {
+        lappend taken $net
+    }
+    puts [format "aligned: %s, %d registers from %.1f to %.1f ps against %.1f ps, on %s with %d pads, best of %d nets" \
+        $name [llength $sinks] $before $after $target [$net getName] $pads $tried]
+}
+
+# the moves above load the nets that earlier gates chose, so every gate still beyond gate_tolerance is tried
+# again with the loads as they now are
+estimate_parasitics -placement
+foreach entry $gate_list {
+    lassign $entry gate sinks target weight root label
+    set before [mean_arrival $sinks $clock_balance_corner]
+    if {abs($before - $target) <= $gate_tolerance} {
+        continue
+    }
+    set below [expr {$before - [pin_arrival [get_pins [pin_name [$gate findITerm CLK]]] $clock_balance_corner]}]
+    set ranked [rank_gate_nets $root $gate $below $target $weight [expr {[string match SRAM* $label] ? {} : $taken}]]
+    lassign [try_gate_nets $gate $sinks $ranked $gate_trials $target $weight] net after tried pads
+    lappend taken $net
+    puts [format "settled: %s, %s from %.1f to %.1f ps against %.1f ps, on %s with %d pads, best of %d nets" \
+        [$gate getName] $label $before $after $target [$net getName] $pads $tried]
+}
+
+# every gate must bring its sinks within gate_tolerance of their target
+estimate_parasitics -placement
+set channel [open $report_dir/4_cts.gates w]
+set missed 0
+foreach entry $gate_list {
+    lassign $entry gate sinks target weight root label
+    set arrival [mean_arrival $sinks $clock_balance_corner]
+    set miss [expr {$arrival - $target}]
+    set verdict [expr {abs($miss) <= $gate_tolerance ? "within" : "MISSED"}]
+    if {$verdict ne "within"} {
+        incr missed
+        puts [format "WARNING: clock gate %s (%s) is %+.1f ps from its target %.1f ps, beyond %.1f ps" \
+            [$gate getName] $label $miss $target $gate_tolerance]
+    }
+    puts $channel [format "%-50s %-42s target %6.1f arrival %6.1f miss %+5.1f %s" [$gate getName] $label \
+        $target $arrival $miss $verdict]
+}
+close $channel
+puts "clock gates beyond $gate_tolerance ps of their target: $missed of [llength $gate_list]"
 
 # the small cfg_clk tree waits for the core tree, so that paths between the two meet hold at every corner
 set clock_means {}
@@ -308,6 +364,8 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# the setup slack above the margin goes back as smaller and slower cells, before the routes are drawn
+repair_timing -recover_power $power_recovery -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 check_supplies

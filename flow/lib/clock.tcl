@@ -142,3 +142,206 @@ proc report_clock_tree {file} {
     close $channel
     puts $text
 }
+
+# clock pins of the registers and macros below a clock gate, through buffers
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach net [tree_nets [[$gate getFirstOutput] getNet]] {
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            if {[$master isBlock] || ([regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]
+                    && [[$iterm getMTerm] getName] eq "CLK")} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms corner} {
+    set arrivals {}
+    foreach iterm $iterms {
+        set arrival [pin_arrival [get_pins [pin_name $iterm]] $corner]
+        if {$arrival ne {}} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no clock arrival at the [llength $iterms] pins from [pin_name [lindex $iterms 0]]"
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# the clock gate that drives a register's clock pin through buffers, or {} for a register on the ungated tree
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $cell
+        }
+        if {![regexp {^(BUF|CKINV|INV)} $master]} {
+            return {}
+        }
+        set net [[$cell getFirstInput] getNet]
+    }
+    return {}
+}
+
+# registers that capture from the matching input ports or launch to the matching output ports
+proc port_registers {patterns {directions {input output}}} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            set direction [get_property $port direction]
+            if {$direction ni $directions} {
+                continue
+            }
+            if {$direction eq "input"} {
+                set pins [get_fanout -from $port -endpoints_only -flat]
+            } else {
+                set pins [get_fanin -to $port -startpoints_only -flat]
+            }
+            foreach pin $pins {
+                set name [get_full_name $pin]
+                set slash [string last / $name]
+                if {$slash < 0} {
+                    continue
+                }
+                set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+                if {$inst ne "NULL" && [is_sequential $inst]} {
+                    dict set found [$inst getName] $inst
+                }
+            }
+        }
+    }
+    dict values $found
+}
+
+# the tree net that a gate hangs on, ahead of its pads
+proc gate_parent {gate} {
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL" && [string match clock_pad_* [$net getName]]} {
+        set net [[[[$net getFirstOutput] getInst] getFirstInput] getNet]
+    }
+    return $net
+}
+
+# Hangs a gate's clock pin on a tree net, through pads buffers of balance_buffer placed at the gate; the pads of
+# an earlier hang of the same gate are removed first
+set ::gate_pads {}
+set ::pad_serial 0
+proc hang_gate {gate parent {pads 0}} {
+    global balance_buffer
+    set block [ord::get_db_block]
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+        $clock_pin disconnect
+    }
+    if {[dict exists $::gate_pads [$gate getName]]} {
+        foreach {buffer net} [dict get $::gate_pads [$gate getName]] {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        dict unset ::gate_pads [$gate getName]
+    }
+    set box [$gate getBBox]
+    set net $parent
+    set created {}
+    for {set stage 0} {$stage < $pads} {incr stage} {
+        incr ::pad_serial
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clock_pad_buffer_$::pad_serial]
+        set next [odb::dbNet_create $block clock_pad_$::pad_serial]
+        $next setSigType CLOCK
+        [$buffer getFirstInput] connect $net
+        [$buffer getFirstOutput] connect $next
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        lappend created $buffer $next
+        set net $next
+    }
+    $clock_pin connect $net
+    if {[llength $created]} {
+        dict set ::gate_pads [$gate getName] $created
+    }
+}
+
+# Ungated tree nets under root, ranked by how close a gate hung on each brings its sinks to the target: the
+# driver's arrival, the wire to the gate and the delay below the gate. An early miss counts early_weight times,
+# and a net beyond sram_gate_reach costs sram_gate_detour ps a micron, since a long branch from high in the tree
+# would load it and delay every register below it. Nets in taken, other than the gate's own, and the pads of
+# other gates are left out. A net that comes early by more than gate_tolerance is padded with up to
+# gate_max_pads balance buffers of gate_pad_delay each, and each pad costs gate_pad_cost.
+proc rank_gate_nets {root gate below target early_weight {taken {}}} {
+    global clock_balance_corner clock_wire_delay sram_gate_reach sram_gate_detour
+    global gate_tolerance gate_pad_delay gate_max_pads gate_pad_cost
+    set place [$gate getBBox]
+    set x [expr {([$place xMin] + [$place xMax]) / 2}]
+    set y [expr {([$place yMin] + [$place yMax]) / 2}]
+    set ranked {}
+    set present [gate_parent $gate]
+    foreach candidate [tree_nets $root] {
+        set driver [$candidate getFirstOutput]
+        if {$driver eq "NULL" || ($candidate in $taken && $candidate ne $present)
+                || [string match clock_pad_* [$candidate getName]]} {
+            continue
+        }
+        set arrival [pin_arrival [get_pins [pin_name $driver]] $clock_balance_corner]
+        if {$arrival eq {}} {
+            continue
+        }
+        set box [[$driver getInst] getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+        set reach [expr {$arrival + $clock_wire_delay * $distance + $below}]
+        set pads 0
+        if {$target - $reach > $gate_tolerance} {
+            set pads [expr {min($gate_max_pads, int(round(($target - $reach) / $gate_pad_delay)))}]
+            set reach [expr {$reach + $pads * $gate_pad_delay}]
+        }
+        set detour [expr {$candidate eq $present ? 0.0 : $sram_gate_detour * max(0.0, $distance - $sram_gate_reach)}]
+        set detour [expr {$detour + $pads * $gate_pad_cost}]
+        set miss [expr {($reach < $target ? $early_weight : 1.0) * abs($reach - $target) + $detour}]
+        lappend ranked [list $candidate $miss $detour $pads]
+    }
+    if {$ranked eq {}} {
+        error "no clock tree net under [$root getName] for [$gate getName]"
+    }
+    lsort -real -index 1 $ranked
+}
+
+# Hangs the gate on each of the best count nets and on its present one, times its sinks each time, and keeps
+# the best; returns the net, the sinks' mean arrival and the number of nets tried
+proc try_gate_nets {gate sinks ranked count target early_weight} {
+    global clock_balance_corner
+    set trials [lrange $ranked 0 [expr {$count - 1}]]
+    set present [gate_parent $gate]
+    if {$present ne "NULL" && $present ni [lmap entry $trials { lindex $entry 0 }]} {
+        set entry [lsearch -inline -index 0 $ranked $present]
+        if {$entry ne {}} {
+            lappend trials $entry
+        }
+    }
+    set tried {}
+    foreach entry $trials {
+        lassign $entry candidate miss detour pads
+        hang_gate $gate $candidate $pads
+        estimate_parasitics -placement
+        set arrival [mean_arrival $sinks $clock_balance_corner]
+        lappend tried [list $candidate [expr {($arrival < $target ? $early_weight : 1.0)
+            * abs($arrival - $target) + $detour}] $arrival $pads]
+    }
+    set chosen [lindex [lsort -real -index 1 $tried] 0]
+    hang_gate $gate [lindex $chosen 0] [lindex $chosen 3]
+    list [lindex $chosen 0] [lindex $chosen 2] [llength $tried] [lindex $chosen 3]
+}
