@@ -79,8 +79,15 @@ What differs for a chip that takes the derivative:
   edge: 35 on M4 within the band between the macro rows and 67 on M6, which
   also run over the point SRAMs' west ends. The chip's routes to them therefore
   come in on M4 and M6 over a span of about 37 um, not the released grades'
-  15 um band. The north pins keep their split at the west edge of bank 0
-  (79.60 um). The LEF of ``build/views_compact/`` gives every pin's box.
+  15 um band. The AXI4-Lite and irq pins lie west of bank 0 (79.60 um). The
+  259 grid pins (grid_tvalid, grid_tready, grid_tlast and grid_tdata[255:0])
+  lie east of bank 2, from 210.77 to 267.37 um, over the east bank channel and
+  bank 3. The LEF of ``build/views_compact/`` gives every pin's box.
+* Pins moved in release 1.6. Every grid pin moved east: in release 1.5 the
+  grid pins lay from 79.79 to 249.13 um, grid_tvalid and grid_tready at the
+  west end and grid_tlast at 131.33 um. They keep their order along the edge.
+  No other pin moved, so a chip that took release 1.5 changes only its grid
+  stream routes.
 * Views. The derivative ships its own GDS, LEF, Liberty models at SS and FF,
   netlist, SPEF and the SDC of each mode and corner, with the same file names
   as the grades' views. Its timing models and SDCs hold its own clock

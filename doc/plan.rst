@@ -692,6 +692,21 @@ floorplan-pin-fault`` holds the pins to the band and stops on 102 pins for 69
 slots). The north pins (107 AXI4-Lite and irq pins for 363 slots, 259 grid pins
 for 856) and the 22 south pins fit with room.
 
+Grid pins. Pin placement put the grid pins from 79.8 to 249.1 um, 59 of them
+over bank 2. Their wires turned round that bank's north-east corner into the
+east bank channel, through the same gcells as 155 wires from the west bank
+channel, among them byte selects and crossbar inputs, that run over banks 1
+and 2 to the channel's outer end. Only M6 crosses an SRAM, so the global route
+ended 14 tracks over on 12 gcell edges there (R25). The script therefore
+moves the 259 grid pins to the north slots nearest the east edge of bank 2,
+clear of the supply straps, in the order that pin placement gave them
+(``grid_pins_east_of_bank``). Packed against the bank's edge, from 205.78 um,
+they still left the channel's mouth 2 to 5 tracks over on the release 1.6 tree,
+and 3 um clear of the edge 3 tracks, so they start 5 um clear of it
+(``grid_pin_gap``) and lie from 210.77 to 267.37 um, over the east bank channel
+and bank 3 (run record R27). No other pin moves. The script stops where the
+slots east of the bank are fewer than the grid pins.
+
 Power grid. The straps keep the first floorplan's pitches (M5 and M6 every
 5.4 um, M7 every 10.8 um, M8 and M9 every 21.6 um), so each cell and SRAM sees
 the same grid around it, and the M9 straps over the smaller die are again the

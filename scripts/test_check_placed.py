@@ -172,7 +172,7 @@ class Nets:
                         return stops
                     if (master.startswith("SDF") and pin == "SI") or (re.match(r"D[HL]Lx", master) and pin == "D"):
                         found.append((name, pin, master))
-                    elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and (name, "Y") in self.where:
+                    elif re.match(r"(BUF|INV|CKINV|HB)", master) and pin == "A" and (name, "Y") in self.where:
                         frontier.append(self.where[(name, "Y")])
             if len(found) != 1:
                 raise LookupError(f"chain {chain} forks or stops after {len(stops)} cells")

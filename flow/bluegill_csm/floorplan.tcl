@@ -306,6 +306,76 @@ if {[info exists west_pin_span]} {
         [microns [lindex $slots 0 0]] [microns [lindex $slots end 0]]]
 }
 
+# grid pins east of a bank: the north slots nearest that bank's east edge, or grid_pin_gap um clear of it, and clear of
+# the supply straps, so that no grid pin lies over the bank; the pins keep the order that pin placement gave them, and
+# every other pin stays where it was
+if {[info exists grid_pins_east_of_bank]} {
+    set tech [[ord::get_db] getTech]
+    set grid_low [[[dict get $banks $grid_pins_east_of_bank] getBBox] xMax]
+    if {[info exists grid_pin_gap]} {
+        set grid_low [expr {$grid_low + [dbu $grid_pin_gap]}]
+    }
+    set grid_low [microns $grid_low]
+    set grid_ports [lmap name [lmap port [get_ports [lindex $edges 5]] { get_full_name $port }] { $block findBTerm $name }]
+    set pin_box {}
+    foreach port $grid_ports {
+        set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+        dict set pin_box [[$box getTechLayer] getName] [list [expr {[$box xMax] - [$box xMin]}] [$box yMin] [$box yMax]]
+    }
+    set slots {}
+    foreach layer_name $pin_layers_v {
+        if {![dict exists $pin_box $layer_name]} {
+            error "grid pins: pin placement put none on $layer_name, so its pin size is unknown"
+        }
+        lassign [dict get $pin_box $layer_name] width y_low y_high
+        set straps {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name && [$box yMax] > $y_low} {
+                        lappend straps [list [$box xMin] [$box xMax]]
+                    }
+                }
+            }
+        }
+        set half [expr {$width / 2 + [dbu $pin_spacing] / 2}]
+        foreach x [track_slots $layer_name $grid_low $die_right] {
+            set clear 1
+            foreach strap $straps {
+                if {$x + $half > [lindex $strap 0] && $x - $half < [lindex $strap 1]} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                lappend slots [list $x $layer_name]
+            }
+        }
+    }
+    set count [llength $grid_ports]
+    if {[llength $slots] < $count} {
+        error "grid pins: $count pins for [llength $slots] slots east of bank $grid_pins_east_of_bank"
+    }
+    set slots [lsort -integer -index 0 $slots]
+    set slots [lrange $slots 0 $count-1]
+    set order [lsort -integer -index 1 [lmap port $grid_ports { list $port [[[lindex [$port getBPins] 0] getBBox] xMin] }]]
+    foreach entry $order slot $slots {
+        set port [lindex $entry 0]
+        lassign $slot x layer_name
+        lassign [dict get $pin_box $layer_name] width y_low y_high
+        foreach pin [$port getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [$tech findLayer $layer_name] [expr {$x - $width / 2}] $y_low [expr {$x + $width / 2}] $y_high
+        $pin setPlacementStatus PLACED
+    }
+    puts [format "grid pins: %d east of bank %d, from %.3f to %.3f um" $count $grid_pins_east_of_bank \
+        [microns [lindex $slots 0 0]] [microns [lindex $slots end 0]]]
+}
+
 # a grade that replaces another takes that grade's pins from a table: name, layer and box in database units
 if {[info exists pin_table]} {
     set tech [[ord::get_db] getTech]

@@ -8,6 +8,12 @@ set utilization_tolerance 1.5
 set point_channel_units {^u_(rotator|point_input|search)\W}
 # the 102 point and result pins need more than the band's 14.84 um
 set west_pin_span 46.0
+# the grid pins take the north slots nearest the east bank channel, east of bank 2. Wires from pins over that bank
+# turned round its north-east corner into the channel, where the byte selects and crossbar wires from the west bank
+# channel also come down, and the global route overflowed there (R25).
+set grid_pins_east_of_bank 2
+# packed against the bank's edge they left the channel's mouth 2 to 5 tracks over; 5 um clear of it, none (R27)
+set grid_pin_gap 5.0
 
 # spares
 # 48 islands on the smaller core, near the released grades' count per area; 4,876 sites and 692 rows are no
