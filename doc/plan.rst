@@ -581,11 +581,12 @@ The other scan ports belong to core_clk.
 A scan input whose flop hangs on another clock net than the flop before it
 needs hold buffers, because the derates part the two branches below their
 common point, and those buffers switch with the functional data. So after the
-clock tree each chain keeps its flops and ends, and every stretch of 256 flops
+clock tree each chain keeps its flops and ends, and every stretch of 64 flops
 is regrouped by the clock net at the flops, the groups in order of falling
-arrival. Stretches of 64 flops, as up to release 1.5, left 870 scan-in hold
-buffers on the compact derivative against 555, for 1.9% more wire and the same
-cell power (run record R27). The latch splits chain 7 in two, and each part is regrouped alone
+arrival. Stretches of 256 flops left 315 fewer scan-in hold buffers on the
+compact derivative, but their scan wires load the flops' outputs, which switch
+with the functional data, and took 0.13 mW more full-load cell power on the
+1.06 GHz grade (run record R27). The latch splits chain 7 in two, and each part is regrouped alone
 with its own ends, so the latch stays between the last cfg_clk flop and the
 first core_clk flop. In 1.0 the chains carried 5,455 hold buffers (run record R09).
 The reset synchronizers are the only flops left out. Shift runs at 100 MHz on

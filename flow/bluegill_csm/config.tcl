@@ -74,10 +74,10 @@ set scan_chains 8
 set cfg_chain 7
 set lockup_master DLLx1_ASAP7_75t_L
 set chain_strip 10.0
-# chains are regrouped by clock net after the tree, in stretches of this many flops; 256 in place of 64 left
-# 555 scan-in hold buffers on the compact derivative against 870, for 1.9% more wire at the same cell power
-# (run record R27)
-set chain_window 256
+# chains are regrouped by clock net after the tree, in stretches of this many flops; 256 left 315 fewer scan-in
+# hold buffers on the compact derivative, but its longer scan wires load the flops' outputs and took 0.13 mW more
+# full-load cell power on the 1.06 GHz grade (run record R27)
+set chain_window 64
 
 # placement
 set place_density 0.6
