@@ -103,8 +103,26 @@ hold at FF, the 1.06 GHz grade +66.2 and +8.0 ps, against the flow's final
 Scan regrouping. On E's compact layout, stretches of 256 flops in place of 64
 left 555 scan-in hold buffers at the final stage against 870 (tree stage 155
 against 312), with 722,526 against 709,227 um of wire (+1.9%) and the same
-cell power (12.253 against 12.257 mW at full load). It is taken for every
-level.
+cell power (12.253 against 12.257 mW at full load). It was taken for every
+level in G and H and in the sign-off runs R28 to R30. There the 1.06 GHz grade
+drew 11.693 mW of full-load cell power, over its goal of 11.63 mW, and the
+trials of that grade showed why (``make check-power``, full load, idle,
+partial, mW):
+
+=======================================================  ======  =====  =======
+1.06 GHz grade layout                                    Full    Idle   Partial
+=======================================================  ======  =====  =======
+R19 (release 1.3 to 1.5)                                 11.591  1.296  3.453
+C, margin 5 ps, no pads                                  11.535  1.295  3.443
+F, stretches of 64                                       11.568  1.327  3.474
+G, F with stretches of 256                               11.702  1.342  3.510
+R28, G with power recovery                               11.693  1.343  3.510
+H with stretches of 64                                   11.431  1.280  3.412
+=======================================================  ======  =====  =======
+
+The longer scan wires load every flop's output, which switches with the
+functional data, and cost 0.13 mW. Stretches of 64 were restored for every
+level, and R28 to R30 were run again as R31 to R33.
 
 Compact cell power
 ------------------
