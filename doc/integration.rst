@@ -7,9 +7,9 @@ derivative). ``make views`` writes its views from the final layout into
 ``build/views/`` (the 1.2 GHz grade's into ``build/views_1200/``, see Speed
 grades, and the compact derivative's into ``build/views_compact/``), and
 ``make signoff`` writes them as well. Figures below come from the layout of commit ca200ee (sign-off run R12,
-release 1.1) unless another run is named. Releases 1.2 and 1.3 keep the pins,
-the outline and the power grid of 1.1; their own figures (R15, R18) are in the
-README and in their run records.
+release 1.1) unless another run is named. Releases 1.2 to 1.6 keep the pins,
+the outline and the power grid of 1.1 on the 1.06 GHz grade; their own figures
+are in the releases page (``doc/releases.rst``) and in their run records.
 
 Speed grades
 ------------
