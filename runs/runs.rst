@@ -29,10 +29,22 @@ R23    d211783   release      +40.8 ps  0        +15.1 ps  0         0          
 R24    9067351   throughput   -         -        -         -         -          -
 R25    fa4f45e   sign-off     +46.6 ps  0        +12.6 ps  0         0          8,183 um2
 R26    9ca752f   release      +46.6 ps  0        +12.6 ps  0         0          8,183 um2
+R27    eb1fcf7   trials       -         -        -         -         -          -
+R28    eb1fcf7   sign-off     +83.5 ps  0        +9.2 ps   7 tracks  0          8,011 um2
+R29    eb1fcf7   sign-off     +39.2 ps  0        +8.9 ps   2 tracks  0          8,038 um2
+R30    eb1fcf7   sign-off     +42.3 ps  0        +6.1 ps   0         0          7,905 um2
+R31    6cf6601   sign-off     +50.4 ps  0        +9.3 ps   4 tracks  0          7,922 um2
+R32    6cf6601   sign-off     +40.0 ps  0        +9.1 ps   2 tracks  0          8,033 um2
+R33    6cf6601   sign-off     +51.4 ps  0        +9.7 ps   2 tracks  0          7,940 um2
+R34    fd480a0   release      +50.4 ps  0        +9.3 ps   4 tracks  0          7,922 um2
+R34    fd480a0   release      +40.0 ps  0        +9.1 ps   2 tracks  0          8,033 um2
+R34    fd480a0   release      +51.4 ps  0        +9.7 ps   2 tracks  0          7,940 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
 R21 to R23 are of the 1.2 GHz grade (833 ps); R22 also signed off the 1.06 GHz grade again (+60.9 ps, +15.6 ps).
-R25 and later sign-off rows are of the compact derivative (943 ps, 51,159 um2); R24 is an analysis
+R25, R26, R30 and R33 are of the compact derivative (943 ps, 51,159 um2), R28 and R31 of the 1.06
+GHz grade and R29 and R32 of the 1.2 GHz grade; R28 to R30 were replaced by R31 to R33, and R34 is
+release 1.6's run of all three levels. R24 is an analysis
 of the lookup rate on the RTL.
 WNS and hold of R03, R05, R07, R08 and R10 to R23 are the sign-off's, with extracted parasitics and 5%
 OCV; R02 and R06 are the flow's own. DRC counts markers beyond the stock rules
@@ -52,4 +64,6 @@ checkout, with DRC draws on its layout).
 paths at a 40% derate), ``r22_release.rst`` (R22: both grades from a clean checkout, and R23: the 1.2 GHz grade after the hand-off SDC fix),
 ``r24_throughput.rst`` (R24: the bench's workload through the throughput model, and the RTL's cycles by class),
 ``r25_compact.rst`` (R25: the compact derivative, with placed trial C1 and the three layouts side by side),
-``r26_release.rst`` (R26: release 1.5 from clean checkouts, with both released grades rebuilt byte-equal).
+``r26_release.rst`` (R26: release 1.5 from clean checkouts, with both released grades rebuilt byte-equal),
+``r27_recovery.rst`` (R27: the hold gap, the compact tree's trace in ``r27_tree_trace.txt`` and the
+trial layouts of release 1.6), ``r31_release16.rst`` (R28 to R34: release 1.6's sign-off and release runs).
