@@ -6,6 +6,8 @@ cells = 96000
 
 [limits]
 ir_drop_pct = 3
+# the SRAMs have a typical view only, and the kit's own cells are 1.34 to 1.54 times slower at SS than at TT
+typical_view_derate_percent = 40
 
 [routing]
 top_layer = "M7"
