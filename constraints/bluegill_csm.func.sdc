@@ -20,9 +20,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the SRAM has a typical view only, so it gets twice the derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+# the SRAM has a typical view only, and the kit's own cells are 1.34 to 1.54 times slower at SS than at TT,
+# so it is derated by 40%, early and late
+set_timing_derate -early 0.60 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.40 -cell_delay [get_lib_cells */fakeram7_256x256]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

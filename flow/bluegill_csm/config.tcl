@@ -28,7 +28,7 @@ foreach {corner process} {slow SS fast FF} {
             $lib_dir/asap7sc7p5t_AO_${tag}VT_${process}_nldm_211120.lib.gz \
             $lib_dir/asap7sc7p5t_OA_${tag}VT_${process}_nldm_211120.lib.gz
     }
-    # the SRAM has a typical view only, which the SDC derates by 10%
+    # the SRAM has a typical view only, which the SDCs derate
     lappend libs $lib_dir/$macro_master.lib
     dict set corner_libs $corner $libs
 }
