@@ -335,13 +335,14 @@ sign-off's bench check (run record R03). Model tests are functions of
        the wrong phase and one on the wrong clock
    * - K5
      - The crossing needs cfg_clk undivided in shift, one pulse for every
-       core_clk pulse, rising edges within 4.9 ns and both clocks low between
-       capture and shift; none of this was written down, and the plan said
+       core_clk pulse, a bound on the offset between the rising edges and
+       both clocks low between capture and shift; none of this was written down, and the plan said
        "whatever the skew". With cfg_clk at half rate chain 7 loses every
        second cfg_clk bit.
      - minor
      - The plan, the interface specification and the integration notes state
-       the conditions and the 4.9 ns bound.
+       the conditions, with the rising edges within 2.5 ns, which keeps
+       about 2.4 ns across the lockup latch.
      - plan, Test; integration notes, Test
    * - K6
      - The design note put the latch's clock pin on the last cfg_clk flop's

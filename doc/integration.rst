@@ -241,9 +241,11 @@ Resets
 ------
 
 core_rst_n and cfg_rst_n are asynchronous at the pins and are synchronized
-inside on both edges. They can be asserted at any time and in either order. A
-core reset alone first closes the AXI4-Lite slave and then resets the core, so
-the fabric never sees a write answered and lost. The senders on the point and
+inside on both edges by cfg_clk flops. They can be asserted at any time and in
+either order. Each reset pin must stay low for at least two cfg_clk periods
+with both clocks running. A shorter pulse may be ignored. A core reset alone
+first closes the AXI4-Lite slave and then resets the core, so the fabric never
+sees a write answered and lost. The senders on the point and
 grid ports must restart at a scan's first point and at a grid's first beat
 after a core reset, as the interface specification describes. Both reset pins
 are timed by a maximum delay of one core period (943 ps) to their synchronizers
@@ -268,8 +270,8 @@ Chain 7 sets four conditions on the tester's clocks:
 
 * cfg_clk runs undivided in shift, at 100 MHz like core_clk, with one pulse for
   every core_clk pulse; at half rate chain 7 would lose every second cfg_clk bit.
-* The rising edges of the two clocks at the pins stay within 4.9 ns of each
-  other (the cfg_clk high time less the latch delay and the scan input's setup).
+* The rising edges of the two clocks at the pins stay within 2.5 ns of each
+  other, which keeps about 2.4 ns across the lockup latch at SS and FF.
 * Both clocks rest low between capture and the first shift edge, so that the
   latch is open and passes the captured bit of the last cfg_clk flop.
 * Capture may pulse either clock or both.

@@ -63,8 +63,9 @@ the mean clock arrival at the port registers.
 
 Both the assertion and the release of each reset pin pass through a two-flop
 synchronizer of the reset level, so that no output changes between clock
-edges. With test_mode at 1 the synchronizers are bypassed. The sequence is as
-follows.
+edges. Each reset pin must stay low for at least two cfg_clk periods with both
+clocks running. A shorter pulse may be ignored. With test_mode at 1 the
+synchronizers are bypassed (see Test ports). The sequence is as follows.
 
 * cfg_rst_n is synchronized in cfg_clk and resets the AXI4-Lite channel logic
   and the irq register.
@@ -73,8 +74,9 @@ follows.
   low while it is high. The core logic is reset by the same signal registered
   once more in core_clk, so the core enters reset one core cycle after the
   slave has closed and leaves it one core cycle before the slave can reopen.
-* The core enters reset one to three cfg_clk cycles plus one core cycle after
-  core_rst_n falls, and leaves it the same delay after core_rst_n rises.
+* For a pulse of at least that width, the core enters reset one to three
+  cfg_clk cycles plus one core cycle after core_rst_n falls, and leaves it the
+  same delay after core_rst_n rises.
 * point_ready, grid_tready and result_valid are low while the core is in reset.
   A transfer taken between the fall of core_rst_n and the core's reset goes to
   logic that is not yet in reset and is then cleared by the reset.
@@ -111,14 +113,20 @@ lane position i mod 16, with x in the point SRAM u_point_x and y in u_point_y.
 One complete scan can wait in the raw words while the previous scan is
 searched. The raw words are held from the end of a scan until the rotation of
 its match has read every raw word of its last angle. point_ready is low while
-they are held and while the core is in reset, and high otherwise (skid buffer
-permitting). Points are never lost by backpressure.
+they are held and while the core is in reset. At most two points are taken
+after a scan's last point before point_ready falls, and point_ready rises again
+at most 8 x W x A core cycles after the match start, for W word pairs of 16
+points and A angles. point_ready can also fall for up to three cycles after
+every 16th point of a scan, while its word pair waits for the point store.
+Otherwise it is high. Points are never lost by backpressure.
 
 The following points are accepted and dropped:
 
-* after a core reset, every point until one carries point_first;
-* after the 256th point of a scan, every further point up to and including the
-  next one with point_last, which sets the event scan_overflow.
+* after a core reset, and after any point with point_last, every point until
+  one carries point_first, with no event;
+* after a 256th point without point_last, every further point up to and
+  including the next one with point_last, each of which sets the event
+  scan_overflow.
 
 point_first always starts a new scan with its point. If a scan is under way
 (started, not yet complete), the partial scan is discarded and the event
@@ -143,14 +151,15 @@ The first beat of a load clears grid_loaded and sets grid_loading. grid_tlast
 must come on beat 2,047 exactly. Then the load counts: grid_loaded is set,
 grid_loading is cleared and the event grid_done is set. grid_tlast on any other
 beat, or beat 2,047 without it, sets the event grid_error and leaves the grid
-not loaded. The beats after the fault, up to and including the next one with
-grid_tlast, are accepted and discarded, and the next beat is taken as beat 0.
+not loaded. After grid_tlast on an earlier beat, the next beat is beat 0. After
+beat 2,047 without grid_tlast, the beats up to and including the next one with
+grid_tlast are accepted and discarded, and the beat after them is beat 0.
 grid_loading stays set until that last discarded beat has been accepted, so no
 match starts during the discarded tail.
 
 grid_tready is low from the cycle after a match starts until its result is
 written into the result register, and while the core is in reset. Otherwise it
-is high (skid buffer permitting).
+is high.
 
 Result port
 -----------
@@ -175,11 +184,14 @@ Configuration port
 ------------------
 
 The AXI4-Lite slave has a 12-bit byte address and 32-bit data. Address bits
-[1:0] are ignored. Byte strobes are honoured. AW and W may come in either order
-or together. One write and one read may be outstanding at a time: awready and
-wready stay low from the acceptance of a write's address and data until its
-response is taken, and arready stays low from the acceptance of a read address
-until its data is taken. The response is OKAY (0b00) or SLVERR (0b10).
+[1:0] are ignored. Byte strobes are honoured by every register except COMMIT.
+AW and W may come in either order or together. One write and one read may be
+outstanding at a time: awready and wready stay low from the acceptance of a
+write's address and data until its response is taken, and arready stays low
+from the acceptance of a read address until its data is taken. The response is
+OKAY (0b00) or SLVERR (0b10). A read returns the value that the register holds
+in the core cycle before rvalid rises, and a write takes effect before its
+response.
 
 All registers except the channel logic and the irq register are in the core_clk
 domain and are cleared by a core reset (to 0, except ID).
@@ -194,7 +206,8 @@ Address     Name              Access      Fields
 0x008       EVENTS            RW1C        [0] done, [1] grid_error, [2] scan_overflow,
                                           [3] scan_restart, [4] grid_done
 0x00C       IRQ_ENABLE        RW          [4:0] as EVENTS
-0x010       COMMIT            WO          any write sets cfg_pending, reads 0
+0x010       COMMIT            WO          any write, whatever its byte strobes, sets
+                                          cfg_pending, reads 0
 0x014       ANGLES            RW staging  [3:0] angle count, 1 to 15
 0x018       PRIOR_ANGLE       RW staging  [3:0] prior angle index, below ANGLES
 0x01C       PRIOR_CELL        RW staging  [15:0] prior_x, [31:16] prior_y, signed cells
@@ -207,10 +220,13 @@ Address     Name              Access      Fields
 
 Unlisted bits read as 0 and ignore writes. busy is high from a match's start
 until its result is written. scan_waiting is high while a complete scan waits in
-the raw words and its match has not started. result_valid mirrors the port.
-SEARCH_CYCLES counts core cycles from the match start cycle to the cycle in
-which the result is written, both included, and POINTS_EVALUATED is updated
-one cycle after that. RESULT_LO and RESULT_HI hold the last result
+the raw words and its match has not started. result_valid mirrors the port. A
+STATUS bit or event follows the point or grid beat that causes it within 8 core
+cycles, or, for a point held in the skid buffer, within 8 core cycles of the
+raw words' release. SEARCH_CYCLES counts core cycles from the cycle after the
+match start cycle to the cycle in which the result is written (the cycle
+before result_valid rises), both included, modulo 2^32. POINTS_EVALUATED is
+updated one cycle after that. RESULT_LO and RESULT_HI hold the last result
 written into the result register.
 
 Staging and commit
@@ -242,7 +258,7 @@ Event          Set when
 =============  ===========================================================
 done           a result is written into the result register
 grid_error     grid_tlast comes on a beat other than 2,047, or not on 2,047
-scan_overflow  a point is dropped after the 256th point of a scan
+scan_overflow  a point is dropped after a 256th point without point_last
 scan_restart   point_first cuts a scan short
 grid_done      a load ends correctly on beat 2,047
 =============  ===========================================================
@@ -253,7 +269,7 @@ Matching
 Match start
 ~~~~~~~~~~~
 
-A match starts in a core cycle in which all of these hold:
+A match starts in the first core cycle in which all of these hold:
 
 #. a complete scan waits in the raw words;
 #. a configuration is committed (cfg_pending = 1);
@@ -337,6 +353,23 @@ result_ready high. It is the sum of node count x points over the results after
 the first, divided by LANES (from ID) times the core cycles between the first
 and the last result_valid. Rotation, point input and search all count. The
 requirement is at least 70%.
+
+The rate depends on the grid and the scans, because each bank serves one word a
+cycle, and a grid that puts every lane on one bank gives far less. The
+requirement applies to the testbench's sustained workload (``+test=workload``,
+seed 1), which loads one grid and then matches eight scans.
+
+* Grid. Level 0 holds a square wall on rows and columns 6 and 121, four inner
+  walls and six square boxes of 2 to 8 cells placed at random. A wall cell is
+  255, a cell at a squared distance of at most 2, 5 or 10 from a wall cell is
+  at least 180, 90 or 30, and every other cell is 0. Levels 1 to 3 are pooled
+  from level 0 by the convention above.
+* Scans. Each scan has 256 points, cast as rays from a true pose to the centre
+  of the first wall cell, one in a random direction within each 256th of the
+  circle, with up to 0.4 cells of noise in each axis. The prior cell is drawn
+  from 24 to 100 in each axis, the 15 table angles are 0.6 degrees apart with
+  PRIOR_ANGLE 7, and the true pose lies at a random angle and at an offset of
+  -7 to 6 cells in each axis.
 
 Meeting requests
 ----------------
@@ -429,10 +462,11 @@ scan_en shifts the eight scan chains and enables every clock gate. Chains 0 to
 6 hold core_clk flops. Chain 7 shifts the cfg_clk flops first and then
 core_clk flops, through a lockup latch on cfg_clk that is open while cfg_clk is
 low and adds no shift cycle. In shift both clocks run at 100 MHz with one
-cfg_clk pulse for every core_clk pulse, their rising edges within 4.9 ns of
-each other, and both rest low between capture and shift. test_mode bypasses
-the reset synchronizers, so that the reset pins reach the logic directly during
-scan capture. The reset synchronizers are the only flops outside the chains.
+cfg_clk pulse for every core_clk pulse, their rising edges within 2.5 ns of
+each other, and both rest low between capture and shift. With test_mode at 1
+the reset pins drive the synchronous resets directly, so each domain is reset
+at its next clock edge. The reset synchronizers are the only flops outside the
+chains.
 
 Each SRAM has a clock gate of its own, which passes a clock edge only in a
 cycle in which that SRAM is read or written. scan_en opens these gates as well,

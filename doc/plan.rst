@@ -30,7 +30,7 @@ Point store         u_point_x and u_point_y. Word 16a + g holds the rotated poin
                     16g to 16g + 15 of angle a. Lookup reads take even cycles of a free
                     running parity bit, the rotator and the point input odd ones.
 Rotator             Two points a cycle in three stages, angle-major, prior angle first.
-Grid loader         Skid buffer, beat count, tlast check, bank and word of each beat.
+Grid loader         Port register, beat count, tlast check, bank and word of each beat.
 Banks               u_bank[0..7], four levels of 64 words each.
 Lookup engine       Point feed, LANES lanes with point queues, eight bank arbiters with
                     same-word merge, extract muxes and bank output registers, return
@@ -44,7 +44,7 @@ Match sequence
 
 A match starts under the rules of the interface specification. The rotator
 reads the scan's raw word pair every eight cycles and writes one rotated word
-pair twelve cycles after each read, so an angle of 256 points takes 128 cycles.
+pair fourteen cycles after each read, so an angle of 256 points takes 128 cycles.
 The prior angle goes first and the others follow in ascending order. The search
 controller learns from the rotator how many angles are done. It scores the
 prior pose as soon as the prior angle is rotated, then the four coarse
@@ -169,9 +169,12 @@ are four back-to-back 256-point scans over 15 angles (1 degree apart), and the
 rate is taken over the three intervals between the four results. The office
 workload has a 128 by 128 grid of walls, rooms and obstacles, with level 0 at
 255 on a wall falling to 170, 90 and 40 with distance, and 360-degree scans
-(201 to 285 nodes a scan). The corridor workload has a corridor nine cells wide
+(221 to 285 nodes a scan). The corridor workload has a corridor nine cells wide
 along y and 270-degree scans whose wall points fall in consecutive rows of one
-column word (529 to 821 nodes).
+column word (529 to 821 nodes). The test cases ``tests/cases/office`` (eight
+scans, of which the model takes the first four) and ``tests/cases/corridor``
+hold both workloads with their grids, configurations, scans and results, as
+``model/csm_model.py`` writes them.
 
 Rate by lane count (``python3 model/csm_rate.py``, Q 6, W 4):
 
@@ -189,7 +192,19 @@ With conflicts removed (``python3 model/csm_rate.py --lanes 8
 the first angle's rotation at each match start (about 136 cycles) and about 12
 cycles for every batch of four children (score drain, decision, feed and queue
 fill). Bank conflicts cost about 6% more. A match of n nodes therefore takes
-about 32n + 136 + 12(n - 61)/4 cycles at 8 lanes, over the 32n of pure lookup.
+about 32n + 136 + 12(n - 61)/4 cycles at 8 lanes in the model, over the 32n of
+pure lookup.
+
+The RTL takes 32n + 155 + 14(n - 61)/4 cycles at 8 lanes over 15 angles when no
+lookup meets a bank conflict, or 35.5 cycles a node for the 5,101 nodes of a
+search that prunes nothing (run R36, ``tests/node_cost/run.sh``). A coarse
+candidate is scored in exactly 32 cycles, as in the model. A batch of four
+children takes 14 cycles beyond its 128 cycles of lookup, where the model takes
+10 on the same cases, because a child's first lookup comes five cycles after
+its point read instead of two and its score six cycles after its last lookup
+instead of five. With bank conflicts the RTL takes 41.2 cycles a node on the
+office case and 39.9 on the corridor case, where the model takes 36.8 and
+37.0.
 
 The queue depth, window and hash were chosen with the same model at 8 lanes
 (``python3 model/csm_rate.py --lanes 8 --queue Q --window W``, with ``--hash``
@@ -220,7 +235,11 @@ one candidate in flight     73.2%   74.2%
 ==========================  ======  ========
 
 The plan asks for 75% in the model before the RTL, and the bench's
-FIGURE lookup_rate_pct in ``+test=workload`` must reach 70%.
+FIGURE lookup_rate_pct in ``+test=workload`` must reach 70%. That workload is
+described in the interface specification (section Lookup rate). The RTL gives
+74.0% on it, and 79.4% and 81.1% with seeds 2 and 3, where the model gives
+82.4%, 85.8% and 87.1% on the same jobs (run R24). Nearly all of the
+difference is cycles that the RTL loses in the lanes' request loop.
 
 First floorplan
 ---------------
@@ -560,11 +579,12 @@ core_clk flop. From a cfg_clk rising edge the latch still drives the old bit
 until the falling edge, so a core_clk flop that captures within half a period
 of that edge, earlier or later, takes the right bit, and the new bit has the
 second half of the period to arrive. In shift both clocks run at 10 ns, so the
-crossing keeps about 5 ns of hold and of setup at SS and at FF for any skew
-between the two clocks of up to 4.9 ns (the cfg_clk high time less the latch
-delay and the scan input's setup). That needs cfg_clk undivided in shift, one
-pulse for every core_clk pulse, and both clocks resting low between capture and
-shift, which the integration notes state. The latch's clock pin is on the
+crossing keeps about 5 ns less the offset between the two clocks, of hold and
+of setup, at SS and at FF. The shift constraints align the two clocks, so no
+timing run covers an offset. The crossing therefore needs a bound on the
+offset, cfg_clk undivided in shift, one pulse for every core_clk pulse, and
+both clocks resting low between capture and shift, which the integration
+notes state. The latch's clock pin is on the
 cfg_clk net from the port, ahead of any clock gate. In the functional mode the
 latch opens at 943 ps, on a core_clk rising edge, and its path to the scan
 input is a zero-cycle hold check between the two balanced trees, repaired as

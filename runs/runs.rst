@@ -45,7 +45,7 @@ R21 to R23 are of the 1.2 GHz grade (833 ps); R22 also signed off the 1.06 GHz g
 R25, R26, R30 and R33 are of the compact derivative (943 ps, 51,159 um2), R28 and R31 of the 1.06
 GHz grade and R29 and R32 of the 1.2 GHz grade; R28 to R30 were replaced by R31 to R33, and R34 is
 release 1.6's run of all three levels. R24 is an analysis
-of the lookup rate on the RTL.
+of the lookup rate on the RTL, and R36 of the cycles a search node takes on it.
 WNS and hold of R03, R05, R07, R08 and R10 to R23 are the sign-off's, with extracted parasitics and 5%
 OCV; R02 and R06 are the flow's own. DRC counts markers beyond the stock rules
 in the sampled windows. Records: ``r01_first_synthesis.rst``,
@@ -66,4 +66,5 @@ paths at a 40% derate), ``r22_release.rst`` (R22: both grades from a clean check
 ``r25_compact.rst`` (R25: the compact derivative, with placed trial C1 and the three layouts side by side),
 ``r26_release.rst`` (R26: release 1.5 from clean checkouts, with both released grades rebuilt byte-equal),
 ``r27_recovery.rst`` (R27: the hold gap, the compact tree's trace in ``r27_tree_trace.txt`` and the
-trial layouts of release 1.6), ``r31_release16.rst`` (R28 to R34: release 1.6's sign-off and release runs).
+trial layouts of release 1.6), ``r31_release16.rst`` (R28 to R34: release 1.6's sign-off and release runs),
+``r36_node_cost.rst`` (R36: cycles a search node on the RTL, with and without bank conflicts).
