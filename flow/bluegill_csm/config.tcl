@@ -61,6 +61,8 @@ set bank_pattern {u_bank\W*(\d)\W}
 set pin_layers_h {M4 M6}
 set pin_layers_v {M5 M7}
 set pin_spacing 0.4
+# the released pins stay where chips already route to them, whatever the netlist gives the pin placer
+set pin_table [file join [file dirname [info script]] pins_release13.txt]
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 

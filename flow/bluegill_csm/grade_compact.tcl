@@ -6,6 +6,8 @@ set core_utilization 0.70
 set utilization_tolerance 1.5
 # the rotator, point input and search controller read and write the point SRAMs, and are sized into the point channel
 set point_channel_units {^u_(rotator|point_input|search)\W}
+# the derivative places pins of its own
+unset pin_table
 # the 102 point and result pins need more than the band's 14.84 um
 set west_pin_span 46.0
 # the grid pins take the north slots nearest the east bank channel, east of bank 2. Wires from pins over that bank
