@@ -8,20 +8,20 @@ bluegill_csm,bench_partial_end_ns,76131
 bluegill_csm,bench_partial_start_ns,5018
 bluegill_csm,bench_workload_end_ns,76557
 bluegill_csm,bench_workload_start_ns,11035
-bluegill_csm,cell_area_um2,7921.75
+bluegill_csm,cell_area_um2,7931.23
 bluegill_csm,core_area_um2,66348.3
 bluegill_csm,die_area_um2,68625.1
 bluegill_csm,die_aspect,1.4
 bluegill_csm,excepted_endpoints,4060
 bluegill_csm,exceptions,7
-bluegill_csm,hold_slack_ns,0.009319
+bluegill_csm,hold_slack_ns,0.008601
 bluegill_csm,max_delays_ns,8.443
 bluegill_csm,period_ns,0.943
-bluegill_csm,power_mw,56.233
-bluegill_csm,setup_slack_ns,0.050357
-bluegill_csm,synth_cells,41916
+bluegill_csm,power_mw,56.5064
+bluegill_csm,setup_slack_ns,0.055677
+bluegill_csm,synth_cells,42432
 bluegill_csm,timed_endpoints,38535
-bluegill_csm,wire_length_um,743329
+bluegill_csm,wire_length_um,741977
 bluegill_csm_1200,bench_cycles,81261
 bluegill_csm_1200,bench_idle_end_ns,19814
 bluegill_csm_1200,bench_idle_start_ns,9818
