@@ -131,7 +131,7 @@ prove-search-340-held:
 
 .PHONY: prove-search-447 prove-search-340-held
 
-# the released grade's SRAM paths at another SRAM derate, as an analysis; its SDC and sign-off are unchanged
+# a final layout's SRAM paths at a chosen SRAM derate, as an analysis; its SDC and sign-off are unchanged
 SRAM_RISK_LAYOUT ?= $(BUILD)
 SRAM_RISK_SIGNOFF ?= build/signoff/$(DESIGN)
 SRAM_RISK_SPEF ?= $(SRAM_RISK_SIGNOFF)/parasitics/SS.spef

@@ -378,13 +378,13 @@ sign-off's bench check (run record R03). Model tests are functions of
        1.34 to 1.54 times slower at SS than at TT, so a bank read at 833 ps
        could leave 15 ps before setup and OCV.
      - major
-     - The grade derates the SRAMs 40% early and late. A placed trial at
+     - Every level derates the SRAMs 40% early and late. A placed trial at
        833 ps showed every SRAM path with 137 ps or more of setup slack, so no
        register at the SRAM outputs was added and the RTL is the same for
        both grades.
      - placed trial T1 and the grade's sign-off at SS (R21);
        ``make sram-risk`` on release 1.3 (0 of 4,004 SRAM endpoints fail at
-       40%, worst +187.3 ps)
+       40%, worst +187.3 ps); the 1.06 GHz grade's sign-off at 40% (R35)
    * - V3
      - A grade SDC that keeps the 943 ps reset bound passes sign-off, and the
        reset can reach point_ready after the point filter has sampled it.

@@ -34,7 +34,7 @@ Layout settings          ``flow/bluegill_csm/config.tcl``  the same, then ``grad
 Sign-off configuration   ``signoff/bluegill_csm.toml``     ``signoff/bluegill_csm_1200.toml``
 Layout folder            ``build/bluegill_csm/``           ``build/bluegill_csm_1200/``
 Views                    ``build/views/``                  ``build/views_1200/``
-SRAM derate in the SDCs  10%                               40%
+SRAM derate in the SDCs  40%                               40%
 Reset bound              943 ps                            833 ps
 =======================  ================================  ===================================
 
@@ -65,7 +65,7 @@ Sign-off configuration   ``signoff/bluegill_csm.toml``                   ``signo
 Views                    ``build/views/``                                ``build/views_compact/``
 Die                      309.96 x 221.40 um (68,625 um2)                 267.624 x 191.16 um (51,159 um2)
 Core                     305.64 x 217.08 um                              263.304 x 186.84 um, 2.16 um margins
-SRAM derate in the SDCs  10%                                             40%
+SRAM derate in the SDCs  40%                                             40%
 Spare islands            60 (10 by 6)                                    48 (12 by 4)
 =======================  ==============================================  ===========================================
 
@@ -141,20 +141,20 @@ both. So each
 mode has an SDC for each corner, written by ``make views`` in a session of the
 open timer that loads only that corner, the views' netlist and SPEF and the
 LEFs, as the sign-off and the view check time the block
-(``flow/bluegill_csm/views_sdc.tcl``). On the layout of R19:
+(``flow/bluegill_csm/views_sdc.tcl``). On the layout of R35:
 
-=====  ========  ===============================================  ============================================
-Mode   Clock     Reference register (clock pin), SS and FF        SS / FF: early, late (mean of the registers)
-=====  ========  ===============================================  ============================================
-func   core_clk  ``u_rotator.g_out[7].y_value[5]$_DFF_P_``        206.9, 243.5 (225.2) ps
-                 ``u_point_input.g_slot[14].y_value[4]$_DFF_P_``  134.0, 155.7 (144.8) ps
-func   cfg_clk   ``u_axil.rdata_q[30]$_DFF_P_``                   182.6, 210.0 (196.7) ps
-                 ``u_axil.write_data[0]$_DFF_P_``                 117.8, 134.6 (126.2) ps
-shift  core_clk  ``u_lookup.u_feed.odd_cycle$_DFF_P_``            203.2, 239.2 (221.1) ps
-                 ``u_grid_loader.match_go$_SDFF_PP0_``            134.4, 156.5 (145.5) ps
-shift  cfg_clk   ``u_axil.bvalid_q$_DFFE_PP_``                    178.7, 205.4 (192.3) ps
-                 ``u_axil.bvalid_q$_DFFE_PP_``                    117.4, 134.5 (126.2) ps
-=====  ========  ===============================================  ============================================
+=====  ========  ===================================================  ============================================
+Mode   Clock     Reference register (clock pin), SS and FF            SS / FF: early, late (mean of the registers)
+=====  ========  ===================================================  ============================================
+func   core_clk  ``u_rotator.latch_y[248]$_DFF_P_``                   214.7, 249.6 (232.2) ps
+                 ``u_rotator.latch_y[24]$_DFF_P_``                    138.8, 159.9 (149.4) ps
+func   cfg_clk   ``u_axil.read_address[0]$_DFF_P_``                   191.0, 220.6 (205.4) ps
+                 ``u_axil.write_data[18]$_DFF_P_``                    122.3, 139.7 (131.0) ps
+shift  core_clk  ``u_grid_loader.match_go$_SDFF_PP0_``                213.0, 249.8 (231.6) ps
+                 ``u_grid_loader.match_busy$_DFFE_PP_``               143.2, 164.2 (153.7) ps
+shift  cfg_clk   ``u_axil.write_phase$_DFFE_PP_``                     188.1, 215.6 (201.9) ps
+                 ``u_axil.irq_q$_DFF_P_``                             123.0, 140.4 (131.4) ps
+=====  ========  ===================================================  ============================================
 
 The header of each hand-off SDC lists its registers and arrivals. Up to
 release 1.3's R18 the hand-off had one SDC a mode, with one register for both
@@ -165,17 +165,17 @@ R18's views by 1.76 ps in func at SS and 7.23 ps in shift at FF.
 small wrapper, as a user would. It holds the 490 signal pins and their
 directions to the netlist and to the GDS labels, and the port timing (input
 setup and hold, clock to output) to the routed block with its SPEF. The
-largest difference was 0.66 ps at SS and 0.50 ps at FF on R19's views (tolerance 2 ps). The
-hand-off SDCs of each mode and corner time the block with the same port
-slacks as the mode SDCs, to the 0.01 ps of the listing, on R19's layout
-(tolerance 1 ps in both modes). ``make check-views-fault`` shows the check
+largest difference was 0.60 ps at SS and 0.57 ps at FF on R35's views
+(tolerance 2 ps). The hand-off SDCs of each mode and corner time the block with
+the same port slacks as the mode SDCs, to the 0.01 ps of the listing, on R35's
+layout (tolerance 1 ps in both modes). ``make check-views-fault`` shows the check
 failing on a copy with one setup arc shifted by 20 ps, one pin direction
 flipped and the shift SDCs of the two corners swapped.
 
 Time the model with propagated clocks. With ideal clocks the timer subtracts
 the model's clock-tree tables (178 to 287 ps at SS) from every check and arc.
 The model's setup and hold checks already hold the block's 5% OCV and the
-SRAM's 10% derate, and its delay arcs hold none: the top applies its own 5%
+SRAM's 40% derate, and its delay arcs hold none: the top applies its own 5%
 cell derate to the macro and nothing to its checks. The models have no hold
 arcs on core_rst_n and cfg_rst_n, whose hold the SDC does not time, and no arcs
 on axil_araddr[1:0], axil_awaddr[1:0] (not connected), scan_en and test_mode

@@ -121,15 +121,17 @@ decision to the first child command                       1
 Pipeline budget
 ---------------
 
-Every budget is at SS, 0.63 V and 100 C with 5% OCV, 10% derate on the SRAM and
-28 ps setup uncertainty, in a cycle of 943 ps.
+Every budget is at SS, 0.63 V and 100 C with 5% OCV, 40% derate on the SRAM and
+28 ps setup uncertainty, in a cycle of 943 ps. The SRAM has a typical view only,
+and the kit's own cells are 1.34 to 1.54 times slower at SS than at TT, so every
+level derates it 40%, early and late.
 
 =================================================  =========================================
 Path                                               Budget
 =================================================  =========================================
 Lane window to arbiter grant to retire (one loop)  one cycle, lanes beside the crossbar
 Arbiter to SRAM address and enable pins            one cycle, arbiter placed beside its bank
-SRAM read to byte mux to bank output register      240 ps clock to data, about 550 ps for the
+SRAM read to byte mux to bank output register      305 ps clock to data, about 550 ps for the
                                                    channel wire and a five-level mux
 Bank output register to crossbar to lane return    one cycle across half the die
 register
@@ -146,10 +148,11 @@ The pipeline is the same in both speed grades, since the RTL is the same:
 Path                                               1.06 GHz grade  1.2 GHz grade
 =================================================  ==============  ==============
 Cycle                                              943 ps          833 ps
-SRAM derate                                        10%             40%
-SRAM clock to data at SS                           240 ps          305 ps
+SRAM derate                                        40%             40%
+SRAM clock to data at SS                           305 ps          305 ps
 Lookup, issue to accumulator                       5 cycles        5 cycles
-Worst SRAM read path at SS, placed                 (not taken)     +137 ps (T1)
+Worst SRAM read path at SS                         +271.5 ps       +137 ps
+                                                   (R35, routed)   (T1, placed)
 =================================================  ==============  ==============
 
 Issue, arbitration with the SRAM read, extract register, crossbar register and
@@ -640,9 +643,8 @@ grade. Its outline, channels, SRAM places and pins are the 1.06 GHz grade's,
 fixed by its settings (``fixed_core``, ``fixed_bank_channel`` and
 ``pin_table``) rather than derived from its netlist. The port budgets stay in
 ps, since the neighbours and the wires do not speed up, which leaves 453, 318,
-408 and 726 ps inside the block. The SRAMs are derated 40%, because the kit's
-own cells are 1.34 to 1.54 times slower at SS than at TT. The reset inputs are
-bounded by one period of the grade, 833 ps.
+408 and 726 ps inside the block. The reset inputs are bounded by one period of
+the grade, 833 ps.
 
 Synthesis at 833 ps gives the rotator's sums and the lane paths the speed that
 the 1.06 GHz grade's synthesis traded for area (placed worst slack -3.9 ps
@@ -659,8 +661,7 @@ The compact derivative, ``bluegill_csm_compact``, is the 1.06 GHz grade's RTL,
 clocks, modes, port names and port budgets in an outline about a quarter
 smaller, for a chip whose floorplan has a smaller slot for the matcher. It is
 not a drop-in replacement: its pins are on the same edges at positions of its
-own, and it has its own views. Its SRAMs are derated 40%, as for the 1.2 GHz
-grade. Every rule below is chosen by the level's settings
+own, and it has its own views. Every rule below is chosen by the level's settings
 (``flow/bluegill_csm/grade_compact.tcl``), and without them the floorplan,
 placement and spare scripts run exactly the released commands.
 

@@ -45,17 +45,17 @@ Constraints
 
 ``constraints/bluegill_csm.func.sdc`` times the functional mode and
 ``constraints/bluegill_csm.shift.sdc`` the scan shift mode. Synthesis, the
-layout and the sign-off read both unchanged. The specification budgets the
+layout and the sign-off read both unchanged. The SRAMs are derated 40%, early
+and late, on every level. The specification budgets the
 scan ports in shift only, so in the functional mode they are given a fifth of
 the core period (189 ps), which the sign-off configuration states as a port
 limit of its own. The 1.2 GHz grade's ``constraints/bluegill_csm_1200.func.sdc``
 and ``constraints/bluegill_csm_1200.shift.sdc`` are arranged the same way at
-833 and 1,666 ps, with the SRAMs derated 40%, the resets bounded by 833 ps and
+833 and 1,666 ps, with the resets bounded by 833 ps and
 every port budget in the same ps as the 1.06 GHz grade's, the scan ports'
 189 ps included. The compact derivative's
 ``constraints/bluegill_csm_compact.func.sdc`` and
-``constraints/bluegill_csm_compact.shift.sdc`` are the 1.06 GHz grade's with
-the SRAMs derated 40%.
+``constraints/bluegill_csm_compact.shift.sdc`` are the 1.06 GHz grade's.
 
 Release history
 ---------------
@@ -63,6 +63,8 @@ Release history
 =======  ========================  ==================================================  =================================================
 Release  Commit                    Build                                               Run records
 =======  ========================  ==================================================  =================================================
+1.7      1c2e3a3 (1.06 GHz         ``make gds``, ``make GRADE=1200 gds``, ``make       ``runs/r35_sram_derate.rst``
+         grade of a75136a)         GRADE=compact gds``
 1.6      fd480a0 (layouts of       ``make gds``, ``make GRADE=1200 gds``, ``make       ``runs/r27_recovery.rst``,
          6cf6601)                  GRADE=compact gds``                                 ``runs/r31_release16.rst``
 1.5      9ca752f                   ``make GRADE=compact gds``, ``make GRADE=1200       ``runs/r25_compact.rst``, ``runs/r26_release.rst``
@@ -77,7 +79,11 @@ Release  Commit                    Build                                        
 1.0      d568fd9                   ``make gds``                                        ``runs/r08_release.rst``
 =======  ========================  ==================================================  =================================================
 
-Release 1.6 relays all three levels with one tree stage, which recovers the
+Release 1.7 derates the 1.06 GHz grade's SRAMs 40%, as on the other two
+levels, and lays that grade out again with its pins taken from release 1.3's
+table. The 1.2 GHz grade and the compact derivative keep release 1.6's
+layouts, which the flow of release 1.7 rebuilds byte-equal. Release 1.6 relays
+all three levels with one tree stage, which recovers the
 hold buffers, and moves the compact derivative's grid pins. Its function,
 RTL, outlines, the 1.2 GHz grade's pins and every limit, budget and derate are
 release 1.5's. Release 1.5 adds the compact derivative and keeps both grades
@@ -87,14 +93,18 @@ release 1.3. The levels of the current release and their layouts are:
 ==================  ==================  ==============================  ==========================
 Level               Sign-off run        Release run                     6_final.def md5
 ==================  ==================  ==============================  ==========================
-1.06 GHz grade      R31                 R34                             8b01b7cb
-1.2 GHz grade       R32                 R34                             ae2bb5f2
-Compact derivative  R33                 R34                             c4833179
+1.06 GHz grade      R35                 R37                             1f64964e
+1.2 GHz grade       R32                 R37                             ae2bb5f2
+Compact derivative  R33                 R37                             c4833179
 ==================  ==================  ==============================  ==========================
 
-R31 to R33 ran ``make signoff SIGNOFF_FLAGS=--record``, one level each, in
-clean clones of commit 6cf6601, and each gave SIGNOFF PASS with 28 checks.
-R34 repeated the three from clean clones of fd480a0 under ``--release``. R28
+R35 ran ``make signoff SIGNOFF_FLAGS=--record`` for the 1.06 GHz grade in a
+clean clone of commit a75136a and gave SIGNOFF PASS with 28 checks, and R37
+repeated all three levels from clean clones of 1c2e3a3 under ``--release``.
+Release 1.6's 1.06 GHz grade was 8b01b7cb (R31). R31 to R33 ran ``make
+signoff SIGNOFF_FLAGS=--record``, one level each, in clean clones of commit
+6cf6601, and each gave SIGNOFF PASS with 28 checks. R34 repeated the three
+from clean clones of fd480a0 under ``--release``. R28
 to R30 had run the same way on commit eb1fcf7, with scan chains regrouped in
 stretches of 256 flops, and were replaced, because that cost the 1.06 GHz
 grade its power goal. Release 1.5's layouts were 743545ee, ebfd048b and
@@ -118,8 +128,8 @@ release 1.1 (bed9a11) and the reset term of release 1.2 (d841eb0).
 Layouts
 -------
 
-The README shows the 1.06 GHz grade's placement (R19). The 1.2 GHz grade's
-(R21) and the compact derivative's (R25) are below. Each picture shows the
+The README shows the 1.06 GHz grade's placement (R35). The 1.2 GHz grade's
+(R32) and the compact derivative's (R33) are below. Each picture shows the
 placement, with the ten SRAMs in green around the standard-cell area, the spare
 islands circled and the scan lockup latch in a square. The pictures are made by
 ``make picture PICTURE_MARKS=scan_lockup``, with ``GRADE=1200`` or
@@ -137,10 +147,11 @@ die's size, so the three are not to one scale.
 Sources of the figures
 ----------------------
 
-The README's figures come from R31 (1.06 GHz grade), R32 (1.2 GHz grade) and
-R33 (compact derivative), each ``make signoff SIGNOFF_FLAGS=--record`` in a
-clean clone of commit 6cf6601, which also ran the project's own checks on the
-same layout. The release run R34 rebuilt the three layouts from fd480a0.
+The README's figures come from R35 (1.06 GHz grade, a clean clone of commit
+a75136a), R32 (1.2 GHz grade) and R33 (compact derivative, both clean clones
+of commit 6cf6601), each ``make signoff SIGNOFF_FLAGS=--record``, which also
+ran the project's own checks on the same layout. The release run R37 rebuilt
+the three layouts from 1c2e3a3.
 
 Power is taken at TT with the testbench's own activity at each layout's
 period, with the SRAM read-outs detached (``doc/power_table.rst``,
@@ -153,7 +164,7 @@ Some figures need more than the README's table gives:
 * The configuration clock of the 1.06 GHz grade is timed with core_clk.
 * The port registers' figure against the mean arrival is the sign-off's, in
   the functional mode at SS. In the shift mode, over 2,177 registers, it reads
-  19.2, 20.0 and 19.7 ps against a bound of 500 ps.
+  18.8, 20.0 and 19.7 ps against a bound of 500 ps.
 * The 1.2 GHz grade's port budgets are the 1.06 GHz grade's in ps, and its
   pins equal them in layer, box and position (``make GRADE=1200
   check-dropin``). The compact derivative keeps the specification's edges with
@@ -161,10 +172,11 @@ Some figures need more than the README's table gives:
   release 1.6, the 259 grid pins east of bank 2 (``doc/integration.rst``).
 * The compact derivative's starting utilization of 71.00% is held by the
   utilization check to 70% within 1.5 points. Its spares stand in 48 islands.
-* DRC was drawn on the sign-off's own windows of R31 to R33 (143, 143 and
-  108). No marker lies beyond the stock rules.
+* DRC was drawn on the sign-off's own windows of R35, R32 and R33 (143, 143
+  and 108). No marker lies beyond the stock rules.
 
 Short excerpts of the sign-off reports are committed with the run records:
+``runs/r35_signoff_excerpt.txt`` (R35 and R37),
 ``runs/r31_signoff_excerpt.txt`` (R31 to R33 and R34),
 ``runs/r25_signoff_excerpt.txt`` (R25), ``runs/r26_release_excerpt.txt``
 (R26, with the own checks and the released grades' rebuilt md5s),
@@ -197,6 +209,7 @@ Release  Level               Run    Hold buffers (at most 6,489)        Cell pow
 1.6      1.2 GHz grade       R32    4,021, met                          13.305, 1.656, 4.096 mW, not a
                                                                         goal of this grade
 1.6      Compact derivative  R33    3,862, met                          12.239, 1.459, 3.718 mW, missed
+1.7      1.06 GHz grade      R35    3,427, met                          11.701, 1.519, 3.657 mW, missed
 =======  ==================  =====  ==================================  ===============================
 
 The 1.2 GHz grade is not held to the cell-power goal, because its power rises
@@ -213,15 +226,16 @@ Compact derivative  R25    2,312    1,712        1,298        1,994
 1.06 GHz grade      R31    623      1,330        674          967
 1.2 GHz grade       R32    725      1,372        965          959
 Compact derivative  R33    806      1,510        831          715
+1.06 GHz grade      R35    722      1,219        1,106        380
 ==================  =====  =======  ===========  ===========  =====
 
 The other goals hold on every level of the current release. The hand-off SDCs
 are compared with the mode SDCs by ``make check-views``, and the placed layouts
-with release 1.6's by ``make check-release-layout``.
+with release 1.7's by ``make check-release-layout``.
 
 ==============================================  ==============  ==============  ==================
 Goal                                            1.06 GHz grade  1.2 GHz grade   Compact derivative
-                                                (R31)           (R32)           (R33)
+                                                (R35)           (R32)           (R33)
 ==============================================  ==============  ==============  ==================
 Hand-off SDCs within 1 ps of the mode SDCs      0.00 ps, met    0.00 ps, met    0.00 ps, met
 Longest scan chain within 2% of the mean        1,019, met      1,019, met      1,019, met
@@ -235,9 +249,13 @@ Closed items
 ------------
 
 * Every sign-off check that applies to the block passes on the three levels of
-  release 1.6 (R31 to R33), in both modes and at every corner, and again in
-  the release run R34 with ``--release``; earlier releases passed in R19, R21
-  and R25 and in the release runs R22 and R26.
+  release 1.7 (R35, R32 and R33), in both modes and at every corner, and
+  again in the release run R37 with ``--release``; earlier releases passed in
+  R19, R21, R25 and R31 and in the release runs R22, R26 and R34.
+* Every level times its SRAMs with the 40% derate (release 1.7,
+  ``runs/r35_sram_derate.rst``). Release 1.6's 1.06 GHz grade failed no path
+  at 40%, and R35's worst SRAM read path keeps +271.5 ps of setup at SS and
+  +80.5 ps of hold at FF.
 * Hold buffers (release 1.6, ``runs/r27_recovery.rst`` and
   ``runs/r31_release16.rst``). The repair margin fell from 15 to 7 ps, derived
   from the largest gap between the flow's and the sign-off's hold slack over
@@ -247,8 +265,6 @@ Closed items
   buffers fell from 6,184, 6,499 and 7,316 to 3,594, 4,021 and 3,862, within
   the goal of 6,489 on every level, which closes the 1.2 GHz grade's miss of
   release 1.4 and the compact derivative's of release 1.5.
-* The 1.06 GHz grade's full-load cell power, which met its goal by 0.04 mW in
-  release 1.5, meets it by 0.20 mW (R31).
 * The compact derivative closed on its first floorplan (trial C1), placed at
   -12.0 ps with one failing endpoint in the rotator and at +46.6 ps at
   sign-off. Its 102 west pins take the band's M4 and M6 slots and M6 slots over
@@ -284,6 +300,20 @@ Open items
 
 The README lists each of these items in short.
 
+1.06 GHz grade, cell power
+  The 1.06 GHz grade's cells draw 11.701, 1.519 and 3.657 mW at full load,
+  idle and partial load (R35) against the goals of 11.63, 1.37 and 3.52 mW,
+  which release 1.6 met with 11.431, 1.280 and 3.412 mW (R31), so its own
+  power check fails and its ``make signoff`` ends with an error after SIGNOFF
+  PASS. The specification's ratios (13.0% and 31.3%) hold. The SRAM derate
+  changed the synthesized netlist, and on its placement the tree builder gave
+  the ungated trunk 62 buffers against 47 (52 BUFx12f against 39), with an
+  extra level of 14 BUFx12f over a cluster of gates near x 55 to 72 um and
+  y 145 to 176 um. The trunk draws 930 uW in idle against 753 uW, and the
+  combinational cells 0.06 to 0.07 mW more. A trial that resized the 23 tree
+  buffers on nets under 25 um to BUFx6f gave 11.697, 1.387 and 3.547 mW and
+  was not taken (``runs/r35_sram_derate.rst``).
+
 Compact derivative, cell power
   The compact derivative's cells draw 12.239, 1.459 and 3.718 mW at full
   load, idle and partial load (R33) against the goals of 11.63, 1.37 and
@@ -311,30 +341,31 @@ Compact derivative, global route
   the north side of bank 2 (``runs/r31_release16.rst``). Release 1.5 ended 14
   tracks over on 12 edges there. Moving the grid pins east of bank 2 and 5 um
   clear of it, and a limit of 100 rounds for the router, were tried. Detailed
-  routing ends with 0 violations. The 1.06 GHz and 1.2 GHz grades end 4 and
-  2 tracks over elsewhere, as they did in earlier releases (6 and 3).
+  routing ends with 0 violations. The 1.06 GHz grade ends 1 track over (R35)
+  and the 1.2 GHz grade 2 tracks over elsewhere (earlier releases 4 to 6 and
+  3).
 
 Clock gates beyond their target
   The tree stage names every gate that lands more than 5 ps from its target
-  (``reports/4_cts.gates``). On the 1.06 GHz grade (R31) these are bank 2
-  (+5.6 ps), bank 3 (-7.9 ps), bank 6 (+12.5 ps), u_point_x (+6.7 ps) and
-  the work table (+11.6 ps), and on the 1.2 GHz grade (R32) bank 3
+  (``reports/4_cts.gates``). On the 1.06 GHz grade (R35) these are bank 6
+  (+18.3 ps) and bank 7 (+20.4 ps), and on the 1.2 GHz grade (R32) bank 3
   (-7.4 ps), the work table (+8.4 ps) and the grid loader (+6.5 ps). No tree
   net within reach, with up to two balance buffers, came nearer. The compact
   derivative has none.
 
 DRC coverage
-  DRC on release 1.6's layouts was drawn on the sign-off's own windows only:
+  DRC on the layouts of releases 1.6 and 1.7 was drawn on the sign-off's own
+  windows only:
   143 of the 713 windows of each grade and 108 of the compact derivative's
   540. The seeded draws of earlier releases (352, 241 and 229 windows on
-  their layouts) were not repeated.
+  their layouts) were not repeated, and ``make hold-gap`` was not rerun on
+  these layouts.
 
 Port figures
-  The sign-off's port figure at SS in the functional mode is 16.7 ps on the
-  1.06 GHz grade against R18's 10.6 ps, and 18.4 ps on the compact derivative
-  (limit 47.2 ps). It is set by a lane input register
-  (``u_lookup.u_lane[3]``) and a bank extract register
-  (``u_lookup.u_bank[5].u_extract``), whose gates the alignment does not move.
+  The sign-off's port figure at SS in the functional mode is 18.4 ps on the
+  compact derivative (limit 47.2 ps), against 11.6 ps on the 1.06 GHz grade
+  (R35) and R18's 10.6 ps. It is set by a bank extract register
+  (``u_lookup.u_bank[5].u_extract``), whose gate the alignment does not move.
 
 Search mutant at csm_search.sv:447
   The mutant holds score_valid at 1 in the condition of the best-pose load. It
@@ -367,8 +398,8 @@ Lookup rate against the model
   cycle. No RTL change was made.
 
 SRAM views
-  The SRAM views are typical only. The 40% derate of the 1.2 GHz grade and the
-  compact derivative stands in for a slow view.
+  The SRAM views are typical only. The 40% derate on every level stands in for
+  a slow view.
 
 Analyses and checks
 -------------------
@@ -392,8 +423,8 @@ Command                                                         Result
                                                                 on the slot count
 ``tests/throughput/run.sh``                                     the bench's sustained workload with a probe, sorted by what each
                                                                 lane does in each cycle, against the throughput model (R24)
-``make sram-risk``                                              release 1.3's SRAM paths at a 40% SRAM derate
-                                                                (``SRAM_RISK_DERATE``), as an analysis
+``make sram-risk``                                              a final layout's SRAM paths at the SRAM derate
+                                                                ``SRAM_RISK_DERATE`` (40 by default), as an analysis
 ``make prove-search-447``, ``make prove-search-340-held``       proof attempts of two search mutants (both undecided)
 ``make prove-rotator-217``                                      the rotator mutant of line 217 proved unable to change an output,
                                                                 after a control mutant

@@ -39,14 +39,19 @@ R33    6cf6601   sign-off     +51.4 ps  0        +9.7 ps   2 tracks  0          
 R34    fd480a0   release      +50.4 ps  0        +9.3 ps   4 tracks  0          7,922 um2
 R34    fd480a0   release      +40.0 ps  0        +9.1 ps   2 tracks  0          8,033 um2
 R34    fd480a0   release      +51.4 ps  0        +9.7 ps   2 tracks  0          7,940 um2
+R35    a75136a   sign-off     +55.7 ps  0        +8.6 ps   1 track   0          7,931 um2
+R37    1c2e3a3   release      +55.7 ps  0        +8.6 ps   1 track   0          7,931 um2
+R37    1c2e3a3   release      +40.0 ps  0        +9.1 ps   2 tracks  0          8,033 um2
+R37    1c2e3a3   release      +51.4 ps  0        +9.7 ps   2 tracks  0          7,940 um2
 =====  ========  ===========  ========  =======  ========  ========  =========  =========
 
 R21 to R23 are of the 1.2 GHz grade (833 ps); R22 also signed off the 1.06 GHz grade again (+60.9 ps, +15.6 ps).
 R25, R26, R30 and R33 are of the compact derivative (943 ps, 51,159 um2), R28 and R31 of the 1.06
 GHz grade and R29 and R32 of the 1.2 GHz grade; R28 to R30 were replaced by R31 to R33, and R34 is
-release 1.6's run of all three levels. R24 is an analysis
+release 1.6's run of all three levels. R35 is the 1.06 GHz grade with its SRAMs derated 40%, and
+R37 release 1.7's run of all three levels. R24 is an analysis
 of the lookup rate on the RTL, and R36 of the cycles a search node takes on it.
-WNS and hold of R03, R05, R07, R08 and R10 to R23 are the sign-off's, with extracted parasitics and 5%
+WNS and hold of R03, R05, R07, R08, R10 to R23 and R25 to R35 are the sign-off's, with extracted parasitics and 5%
 OCV; R02 and R06 are the flow's own. DRC counts markers beyond the stock rules
 in the sampled windows. Records: ``r01_first_synthesis.rst``,
 ``r02_first_layout.rst``, ``r03_first_signoff.rst``, ``r05_second_signoff.rst``,
@@ -67,4 +72,5 @@ paths at a 40% derate), ``r22_release.rst`` (R22: both grades from a clean check
 ``r26_release.rst`` (R26: release 1.5 from clean checkouts, with both released grades rebuilt byte-equal),
 ``r27_recovery.rst`` (R27: the hold gap, the compact tree's trace in ``r27_tree_trace.txt`` and the
 trial layouts of release 1.6), ``r31_release16.rst`` (R28 to R34: release 1.6's sign-off and release runs),
+``r35_sram_derate.rst`` (R35 and R37: release 1.7, the 1.06 GHz grade at a 40% SRAM derate, with trial T37),
 ``r36_node_cost.rst`` (R36: cycles a search node on the RTL, with and without bank conflicts).

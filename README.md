@@ -8,13 +8,13 @@ same RTL and top module (`bluegill_csm`) is built at three sign-off levels: the 
 (core clock 943 ps, level `bluegill_csm`), the 1.2 GHz grade (833 ps, `bluegill_csm_1200`), a
 drop-in replacement with the same outline and pins, and the compact derivative (943 ps,
 `bluegill_csm_compact`), which has the 1.06 GHz grade's function and port budgets in a die about a
-quarter smaller, with pins and views of its own. All three are signed off, and the current release
-is 1.6 (commit fd480a0). [doc/integration.rst](doc/integration.rst) says how a chip chooses and
+quarter smaller, with pins and views of its own. All three pass the sign-off, and the current
+release is 1.7 (commit 1c2e3a3). [doc/integration.rst](doc/integration.rst) says how a chip chooses and
 swaps the levels.
 
 <img src="doc/layout.png" width="400" alt="Placement of the 1.06 GHz grade">
 
-The picture shows the placement of the 1.06 GHz grade (R31, 6_final.def md5 8b01b7cb), with the ten
+The picture shows the placement of the 1.06 GHz grade (R35, 6_final.def md5 1f64964e), with the ten
 SRAMs in green, the spare islands circled and the scan lockup latch in a square. The other two
 layouts, the release history and the project's own goals are in
 [doc/releases.rst](doc/releases.rst).
@@ -22,80 +22,93 @@ layouts, the release history and the project's own goals are in
 ## Targets
 
 Each column names the sign-off run and the commit of its figures. The runs are `make signoff
-SIGNOFF_FLAGS=--record` in clean clones of commit 6cf6601, and the release run R34 repeated them
-from commit fd480a0 under `--release`. Power is taken at TT with the testbench's own activity.
+SIGNOFF_FLAGS=--record` in clean clones, and the release run R37 repeated all three from commit
+1c2e3a3 under `--release`. Power is taken at TT with the testbench's own activity.
 Figures that pass through an SRAM, and every SRAM power figure, rest on the SRAM's typical-only
 view and are estimates.
 
-| Target | Specification | 1.06 GHz grade, R31 (6cf6601) | 1.2 GHz grade, R32 (6cf6601) | Compact derivative, R33 (6cf6601) |
+| Target | Specification | 1.06 GHz grade, R35 (a75136a) | 1.2 GHz grade, R32 (6cf6601) | Compact derivative, R33 (6cf6601) |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, func and shift | core clock 943 ps; 833 ps; 943 ps | +50.4 ps, +1,907 ps | +40.0 ps, +2,044 ps | +51.4 ps, +1,955 ps |
-| Hold at FF | met | +9.3 ps | +9.1 ps | +9.7 ps |
+| Setup at SS 0.63 V 100 C, 5% OCV, func and shift | core clock 943 ps; 833 ps; 943 ps | +55.7 ps, +1,990 ps | +40.0 ps, +2,044 ps | +51.4 ps, +1,955 ps |
+| Hold at FF | met | +8.6 ps | +9.1 ps | +9.7 ps |
 | Configuration clock | half rate, edge-aligned | 1,886 ps, met | 1,666 ps, met | 1,886 ps, met |
-| SRAM derate (typical-only view) | 10%; 40%; 40% | in the SDCs | in the SDCs | in the SDCs |
+| SRAM derate (typical-only view) | 40% on every level | in the SDCs | in the SDCs | in the SDCs |
 | Port budgets outside the block | 380, 515, 425, 940 ps | met | met | met |
 | Reset inputs | within one core period | 943 ps | 833 ps | 943 ps |
-| Clock insertion and skew at SS, every flop and SRAM clock pin | at most 350 ps, 80 ps | 262.1 ps, 42.7 ps | 273.4 ps, 56.4 ps | 255.3 ps, 56.3 ps |
-| Port registers against the mean arrival, func at SS (sign-off) | larger of 5% and 30 ps | 16.7 ps | 11.1 ps | 18.4 ps |
+| Clock insertion and skew at SS, every flop and SRAM clock pin | at most 350 ps, 80 ps | 274.4 ps, 52.5 ps | 273.4 ps, 56.4 ps | 255.3 ps, 56.3 ps |
+| Port registers against the mean arrival, func at SS (sign-off) | larger of 5% and 30 ps | 11.6 ps | 11.1 ps | 18.4 ps |
 | Lookup rate, sustained workload | at least 70% of peak | 74% | 74% | 74% |
-| Cells, synthesized and placed | about 48,000, ceiling 96,000 | 41,916, 52,408 | 42,813, 54,043 | 42,432, 52,606 |
-| SLVT share | at most 35% | 6.4% | 14.8% | 7.7% |
+| Cells, synthesized and placed | about 48,000, ceiling 96,000 | 42,432, 52,466 | 42,813, 54,043 | 42,432, 52,606 |
+| SLVT share | at most 35% | 10.5% | 14.8% | 7.7% |
 | Flops behind clock gates | at least 90% | 99.7% | 99.7% | 99.7% |
-| Idle and partial cell power against full load | at most 15%, 40% | 11.2%, 29.8% of 11.43 mW | 12.4%, 30.8% of 13.31 mW | 11.9%, 30.4% of 12.24 mW |
-| Block power, idle, partial and full load (estimate) | delivered with the workloads | 2.57, 7.64, 26.67 mW | 2.95, 8.71, 30.39 mW | 2.75, 7.93, 27.43 mW |
-| Outline | 309.96 x 221.40 um, 1.4:1; 50,600 to 51,800 um2, 1.39 to 1.41 | 1.400:1, 52.6% starting | the same outline, 52.75% starting | 267.624 x 191.16 um (51,159 um2), 1.400:1, 71.00% starting |
+| Idle and partial cell power against full load | at most 15%, 40% | 13.0%, 31.3% of 11.70 mW | 12.4%, 30.8% of 13.31 mW | 11.9%, 30.4% of 12.24 mW |
+| Block power, idle, partial and full load (estimate) | delivered with the workloads | 2.81, 7.89, 26.94 mW | 2.95, 8.71, 30.39 mW | 2.75, 7.93, 27.43 mW |
+| Outline | 309.96 x 221.40 um, 1.4:1; 50,600 to 51,800 um2, 1.39 to 1.41 | 1.400:1, 52.65% starting | the same outline, 52.75% starting | 267.624 x 191.16 um (51,159 um2), 1.400:1, 71.00% starting |
 | Pins | edges of the specification; 1.2 GHz grade the 1.06 GHz grade's | met | equal in layer, box and position | same edges, own positions; grid pins moved in 1.6 |
-| Static IR drop per rail | at most 3% (SRAMs at 3 mW; 3.4 mW; 3 mW) | 0.55% VDD, 0.46% VSS | 0.56% VDD, 0.51% VSS | 0.72% VDD, 0.89% VSS |
+| Static IR drop per rail | at most 3% (SRAMs at 3 mW; 3.4 mW; 3 mW) | 0.72% VDD, 0.53% VSS | 0.56% VDD, 0.51% VSS | 0.72% VDD, 0.89% VSS |
 | Layers | signals M1-M7, M8-M9 power | met | met | met |
 | DRC | no class beyond a stock block's | none in 143 of 713 windows | none in 143 of 713 windows | none in 108 of 540 windows |
 | LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes |
 | Scan | full scan, 8 chains within 2% | 8 chains of 1,018 to 1,019 | the same | the same |
-| Spares | an island within 45 um of every register and SRAM clock gate | 34.6 um, 19.3 um | 34.7 um, 19.3 um | 31.0 um, 15.1 um |
+| Spares | an island within 45 um of every register and SRAM clock gate | 34.8 um, 19.1 um | 34.7 um, 19.3 um | 31.0 um, 15.1 um |
 
 The project's own goals, the figures of earlier releases and the longer notes on each figure are in
 [doc/releases.rst](doc/releases.rst). Release 1.6 recovered the hold buffers, from 6,184, 6,499 and
 7,316 to 3,594, 4,021 and 3,862 (goal at most 6,489), by the causes that the run records R25 and
-R27 traced ([runs/r31_release16.rst](runs/r31_release16.rst)).
+R27 traced ([runs/r31_release16.rst](runs/r31_release16.rst)). Release 1.7 derates the 1.06 GHz
+grade's SRAMs 40%, as on the other two levels, and lays that grade out again with its pins held
+([runs/r35_sram_derate.rst](runs/r35_sram_derate.rst)); it has 3,427 hold buffers. No ECO or metal
+change was needed, so none stays in the tree for it.
 
 ## Closed
 
-* Every sign-off check that applies to the block passes on all three levels (R31 to R33), in
-  both modes and at every corner, and again from clean checkouts under `--release` (R34).
+* Every sign-off check that applies to the block passes on all three levels (R35, R32 and R33),
+  in both modes and at every corner, and again from clean checkouts under `--release` (R37).
 * Hold repair keeps a margin of 7 ps, derived from the largest gap measured between the flow's
   and the sign-off's hold slack on every endpoint near failing (`make hold-gap`, 6.16 ps). The
   port registers' and the work table's clock gates are hung at the mean register arrival, and
   every SRAM clock gate is timed and named in a warning when it lands beyond 5 ps of its target.
 * Hold buffers are within the project's goal on every level, and the 1.2 GHz grade's `make
-  signoff` ends with every own check passing, the drop-in comparison included. The 1.06 GHz
-  grade's full-load cell power, which met its goal by 0.04 mW in release 1.5, now meets it by
-  0.20 mW.
+  signoff` ends with every own check passing, the drop-in comparison against the 1.06 GHz grade's
+  release 1.7 views included.
 * The compact derivative's global route no longer overflows at its east bank channel's north
   mouth by 14 tracks; its grid pins moved east of bank 2 (see Open items for the 2 tracks left).
-* The lookup rate's gap to the throughput model is accounted for (R24), and release 1.3's SRAM
-  paths hold at a 40% SRAM derate (analysis). The mutant at `csm_rotator.sv:217` is proved
+* Every level times its SRAMs with the 40% derate. On the 1.06 GHz grade the worst SRAM read
+  path keeps +271.5 ps of setup at SS and +80.5 ps of hold at FF (R35), and release 1.6's layout
+  had failed no path at 40% either.
+* The lookup rate's gap to the throughput model is accounted for (R24), and the RTL's cycles a
+  search node are measured beside the model's (R36). The mutant at `csm_rotator.sv:217` is proved
   unable to change the rotator's outputs.
 
 ## Open items
 
-Each item is described in full in [doc/releases.rst](doc/releases.rst), section Open items.
+Each item is described in full in [doc/releases.rst](doc/releases.rst), section Open items. The
+misses of the project's own checks also stand in `signoff/pending`.
 
+* 1.06 GHz grade, cell power: 11.701, 1.519 and 3.657 mW at full load, idle and partial load
+  (R35) against the goals of 11.63, 1.37 and 3.52 mW, which release 1.6 met (11.431, 1.280 and
+  3.412 mW), so its `make signoff` ends with an error after SIGNOFF PASS. The specification's
+  ratios are met. With the new netlist the tree builder gave the ungated trunk 62 buffers
+  against 47 (0.18 mW more in idle). Resizing the tree buffers of short nets (trial T37) left
+  every goal missed, and was not taken.
 * Compact derivative, cell power: 12.239, 1.459 and 3.718 mW at full load, idle and partial load
   against release 1.1's 11.63, 1.37 and 3.52 mW (release 1.5: 12.284, 1.416, 3.693), so its `make
   signoff` ends with an error after SIGNOFF PASS. Three changes (hold-buffer recovery, power
   recovery at the tree stage, a smaller clock tree buffer) were tried; its clock network and
-  combinational cells draw 0.25 and 0.26 mW more than the 1.06 GHz grade's, from causes not traced,
+  combinational cells draw 0.25 and 0.26 mW more than release 1.6's 1.06 GHz grade, from causes not traced,
   and the SRAM gates' balance buffers and longer ungated branches raised its idle power.
 * Compact derivative, global route: 2 tracks over on 2 gcell edges in the die's north margin at
   the east bank channel (x 205 um), against the plan's rule of no overflow. Detailed routing is
-  clean. The 1.06 GHz and 1.2 GHz grades end 4 and 2 tracks over, as in earlier releases.
-* Clock gates beyond 5 ps of their target at the tree stage: on the 1.06 GHz grade banks 2, 3
-  and 6, u_point_x and the work table (+12.5 ps worst); on the 1.2 GHz grade bank 3, the work
-  table and the grid loader (+8.4 ps worst). The compact derivative has none.
+  clean. The 1.06 GHz grade ends 1 track over (R35) and the 1.2 GHz grade 2.
+* Clock gates beyond 5 ps of their target at the tree stage: on the 1.06 GHz grade banks 6 and 7
+  (+20.4 ps worst); on the 1.2 GHz grade bank 3, the work table and the grid loader (+8.4 ps
+  worst). The compact derivative has none.
 * DRC coverage: the sign-off's own draw only (143, 143 and 108 windows); the seeded draws of
-  earlier releases were not repeated on release 1.6's layouts.
-* Port figures at SS, func: 16.7 ps on the 1.06 GHz grade (R18 had 10.6 ps) and 18.4 ps on the
-  compact derivative, within the 47.2 ps limit. They are set by a lane input register and a bank
-  extract register, whose gates the gate alignment does not move.
+  earlier releases were not repeated on the layouts of releases 1.6 and 1.7, and `make hold-gap`
+  was not rerun on them.
+* Port figure at SS, func: 18.4 ps on the compact derivative (the 1.06 GHz grade has 11.6 ps and
+  R18 had 10.6 ps), within the 47.2 ps limit. It is set by a bank extract register, whose gate
+  the gate alignment does not move.
 * `csm_search.sv:447` has no proof (`make prove-search-447` undecided at 541 s).
 * `csm_search.sv:340` has no proof, and `csm_rotator.sv:217` is proved from a start of zeros only.
 * The sign-off's RTL comparison rests 256 of 27,248 compare points on random cycles.
