@@ -120,7 +120,11 @@ R37 repeated the three levels under ``--release`` from clean clones of commit
 gave SIGNOFF PASS with 29 checks (lock 3 of 3, record 25 of 25), and the three
 layouts are byte-equal to their recording runs: 1f64964e (R35), ae2bb5f2 (R32)
 and c4833179 (R33). The 1.2 GHz grade's clone built the 1.06 GHz grade's
-layout and views first, for its drop-in check, and got 1f64964e too.
+layout and views first, for its drop-in check, and got 1f64964e too. The own checks
+of ``make signoff`` passed 11 of 11 on the 1.2 GHz grade (exit 0), the drop-in
+comparison against the 1.06 GHz grade's release 1.7 views included (outline
+and 492 pins), and 9 of 10 on the 1.06 GHz grade and the compact derivative,
+whose power checks fail on the listed goals (exit 2).
 
 Not checked
 -----------
