@@ -358,8 +358,17 @@ DRC coverage
   windows only:
   143 of the 713 windows of each grade and 108 of the compact derivative's
   540. The seeded draws of earlier releases (352, 241 and 229 windows on
-  their layouts) were not repeated, and ``make hold-gap`` was not rerun on
-  these layouts.
+  their layouts) were not repeated.
+
+Hold margin
+  The tree stage repairs hold to a margin of 7 ps, the next whole ps above the
+  6.16 ps by which the sign-off read hold below the flow on release 1.6's
+  layouts (R27). On R35's layout ``make hold-gap`` finds 8.55 ps at
+  ``u_lookup.u_bank[7]``'s addr_in[3] and 5.15 ps on bank 6, the two banks
+  whose clock gates land 18 to 20 ps late. That endpoint keeps +22.2 ps at
+  sign-off, and no endpoint fails there. The margin was not changed, and the
+  gap was not measured on the other two levels again
+  (``runs/r35_sram_derate.rst``).
 
 Port figures
   The sign-off's port figure at SS in the functional mode is 18.4 ps on the

@@ -130,6 +130,24 @@ Not checked
 -----------
 
 The seeded DRC draws were not repeated: DRC covers the sign-off's own windows
-only. ``make hold-gap`` was not rerun on the new layout, and the hold margin
-of 7 ps stands on R27's measurement. The SRAM figures rest on the typical-only
-view and are estimates.
+only. The SRAM figures rest on the typical-only view and are estimates.
+
+``make hold-gap`` in R35's clone, on its layout and sign-off folder,
+reproduced the sign-off's hold report path for path (10 of 10, worst 8.60 ps
+in both) and compared 9,908 endpoints within 30 ps in the functional mode:
+
+::
+
+        mean     min      p1      p5     p50     p95     p99     max
+        0.49   -7.21   -2.62   -0.35    0.44    1.71    3.18    8.55
+       8.55   30.79    22.24  SRAM input pin   u_lookup.u_bank[7].u_sram.u_macro/addr_in[3]
+       5.15   27.78    22.63  SRAM input pin   u_lookup.u_bank[6].u_sram.u_macro/addr_in[7]
+    margin m (ps): flow >= m and sign-off < 0 | gap > m | flow in [m, 15)
+      m= 7: 0 |    1 |  211
+
+The largest gap, 8.55 ps, lies above the 7 ps hold margin that R27's 6.16 ps
+set, on an address pin of bank 7, whose clock gate lands 20.4 ps late; the
+next ones are on bank 6, whose gate is 18.3 ps late. That endpoint keeps
++22.2 ps at sign-off, and no endpoint that the flow holds at or above any
+margin fails in the sign-off. The margin was not changed, since that would
+lay out the other two levels again; the miss of its derivation is listed.

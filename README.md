@@ -104,8 +104,10 @@ misses of the project's own checks also stand in `signoff/pending`.
   (+20.4 ps worst); on the 1.2 GHz grade bank 3, the work table and the grid loader (+8.4 ps
   worst). The compact derivative has none.
 * DRC coverage: the sign-off's own draw only (143, 143 and 108 windows); the seeded draws of
-  earlier releases were not repeated on the layouts of releases 1.6 and 1.7, and `make hold-gap`
-  was not rerun on them.
+  earlier releases were not repeated on the layouts of releases 1.6 and 1.7.
+* Hold margin: on R35's layout `make hold-gap` finds the sign-off up to 8.55 ps below the flow at
+  bank 7's address pins, above the 7 ps margin that R27's 6.16 ps set. That endpoint keeps
+  +22.2 ps, and no endpoint fails in the sign-off; the margin was not changed.
 * Port figure at SS, func: 18.4 ps on the compact derivative (the 1.06 GHz grade has 11.6 ps and
   R18 had 10.6 ps), within the 47.2 ps limit. It is set by a bank extract register, whose gate
   the gate alignment does not move.
