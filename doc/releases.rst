@@ -425,8 +425,8 @@ Command                                                         Result
                                                                 capture, hold buffers, spares, power and views on the final layout
 ``make check-power-breakdown``                                  power of the three workloads by cell class, unit, hold-buffer path
                                                                 and clock branch
-``make check-release-layout``                                   a released grade's floorplan and placement DEFs against the digests
-                                                                of release 1.4 (``checks/release_layouts.txt``), naming any moved
+``make check-release-layout``                                   a level's floorplan and placement DEFs against the digests of the
+                                                                current release (``checks/release_layouts.txt``), naming any moved
                                                                 SRAM or pin
 ``make GRADE=compact floorplan-pin-fault``                      the floorplan with the west pins held to the band, which must stop
                                                                 on the slot count

@@ -139,7 +139,7 @@ folders of their own (see [doc/releases.rst](doc/releases.rst), section Levels).
 | `make checks-all` | the project's own checks on the final layout |
 | `make signoff` | the whole sign-off, then the hand-off views and the project's own checks |
 | `make GRADE=1200 check-dropin` | the 1.2 GHz grade's abstract LEF against the 1.06 GHz grade's, pin by pin (after `make views`) |
-| `make check-release-layout` | a level's floorplan and placement DEFs against release 1.6's digests |
+| `make check-release-layout` | a level's floorplan and placement DEFs against release 1.7's digests |
 | `make hold-gap HOLD_GAP_SIGNOFF=...` | the flow's hold slack at FF against a sign-off run's, endpoint by endpoint |
 
 The test command is `.ci/run` (also `make ci`). It runs the three levels side by side on at most 14
