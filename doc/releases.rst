@@ -173,7 +173,8 @@ Some figures need more than the README's table gives:
 * The compact derivative's starting utilization of 71.00% is held by the
   utilization check to 70% within 1.5 points. Its spares stand in 48 islands.
 * DRC was drawn on the sign-off's own windows of R35, R32 and R33 (143, 143
-  and 108). No marker lies beyond the stock rules.
+  and 108), and on R35's layout also with seeds 1 and 2, 237 windows in all
+  (``runs/r35_drc_windows.txt``). No marker lies beyond the stock rules.
 
 Short excerpts of the sign-off reports are committed with the run records:
 ``runs/r35_signoff_excerpt.txt`` (R35 and R37),
@@ -355,9 +356,9 @@ Clock gates beyond their target
 
 DRC coverage
   DRC on the layouts of releases 1.6 and 1.7 was drawn on the sign-off's own
-  windows only:
-  143 of the 713 windows of each grade and 108 of the compact derivative's
-  540. The seeded draws of earlier releases (352, 241 and 229 windows on
+  windows: 143 of the 713 windows of each grade and 108 of the compact
+  derivative's 540. On R35's layout seeds 1 and 2 added 94 windows, 237 in all,
+  and 355 of its 581 windows with signal wires were never drawn. The seeded draws of earlier releases (352, 241 and 229 windows on
   their layouts) were not repeated.
 
 Hold margin

@@ -129,8 +129,11 @@ whose power checks fail on the listed goals (exit 2).
 Not checked
 -----------
 
-The seeded DRC draws were not repeated: DRC covers the sign-off's own windows
-only. The SRAM figures rest on the typical-only view and are estimates.
+DRC was drawn on 237 of the 713 windows: the sign-off's own 143, and 61 and
+33 more with seeds 1 and 2 (``signoff run --only drc --seed N`` in R35's clone,
+each with its own ``--out``), with no marker beyond the stock rules. 355 of
+the 581 windows with signal wires were never drawn (``r35_drc_windows.txt``).
+The SRAM figures rest on the typical-only view and are estimates.
 
 ``make hold-gap`` in R35's clone, on its layout and sign-off folder,
 reproduced the sign-off's hold report path for path (10 of 10, worst 8.60 ps

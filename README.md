@@ -47,7 +47,7 @@ view and are estimates.
 | Pins | edges of the specification; 1.2 GHz grade the 1.06 GHz grade's | met | equal in layer, box and position | same edges, own positions; grid pins moved in 1.6 |
 | Static IR drop per rail | at most 3% (SRAMs at 3 mW; 3.4 mW; 3 mW) | 0.72% VDD, 0.53% VSS | 0.56% VDD, 0.51% VSS | 0.72% VDD, 0.89% VSS |
 | Layers | signals M1-M7, M8-M9 power | met | met | met |
-| DRC | no class beyond a stock block's | none in 143 of 713 windows | none in 143 of 713 windows | none in 108 of 540 windows |
+| DRC | no class beyond a stock block's | none in 237 of 713 windows | none in 143 of 713 windows | none in 108 of 540 windows |
 | LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes |
 | Scan | full scan, 8 chains within 2% | 8 chains of 1,018 to 1,019 | the same | the same |
 | Spares | an island within 45 um of every register and SRAM clock gate | 34.8 um, 19.1 um | 34.7 um, 19.3 um | 31.0 um, 15.1 um |
@@ -103,8 +103,9 @@ misses of the project's own checks also stand in `signoff/pending`.
 * Clock gates beyond 5 ps of their target at the tree stage: on the 1.06 GHz grade banks 6 and 7
   (+20.4 ps worst); on the 1.2 GHz grade bank 3, the work table and the grid loader (+8.4 ps
   worst). The compact derivative has none.
-* DRC coverage: the sign-off's own draw only (143, 143 and 108 windows); the seeded draws of
-  earlier releases were not repeated on the layouts of releases 1.6 and 1.7.
+* DRC coverage: 237 of the 1.06 GHz grade's 713 windows (the sign-off's own draw and seeds 1 and
+  2 on R35), and the sign-off's own draw only on the other two levels (143 of 713 and 108 of 540);
+  355 of the 1.06 GHz grade's 581 windows with signal wires were never drawn.
 * Hold margin: on R35's layout `make hold-gap` finds the sign-off up to 8.55 ps below the flow at
   bank 7's address pins, above the 7 ps margin that R27's 6.16 ps set. That endpoint keeps
   +22.2 ps, and no endpoint fails in the sign-off; the margin was not changed.
