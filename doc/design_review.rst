@@ -158,9 +158,10 @@ sign-off's bench check (run record R03). Model tests are functions of
        matches, and no status shows when that is safe, so a write lands in a
        running match.
      - serious
-     - Staging registers, COMMIT and cfg_pending. The match copies them into
-       its working copy at its start. A staging write or COMMIT while
-       cfg_pending is 1 is refused with SLVERR.
+     - Staging registers, COMMIT and cfg_pending. The match runs on a working
+       copy, loaded as the interface specification's Staging and commit
+       section states. A staging write or COMMIT while cfg_pending is 1 is
+       refused with SLVERR.
      - ``+test=workload``, ``+test=edges``
    * - S3
      - Port delays counted from the ideal clock edge ignore that the

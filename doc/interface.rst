@@ -220,7 +220,7 @@ Address     Name              Access      Fields
 
 Unlisted bits read as 0 and ignore writes. busy is high from a match's start
 until its result is written. scan_waiting is high while a complete scan waits in
-the raw words and its match has not started. result_valid mirrors the port. A
+the raw words, and is cleared with cfg_pending. result_valid mirrors the port. A
 STATUS bit or event follows the point or grid beat that causes it within 8 core
 cycles, or, for a point held in the skid buffer, within 8 core cycles of the
 raw words' release. SEARCH_CYCLES counts core cycles from the cycle after the
@@ -233,10 +233,10 @@ Staging and commit
 ~~~~~~~~~~~~~~~~~~
 
 ANGLES, PRIOR_ANGLE, PRIOR_CELL and TABLE are staging registers. A match uses a
-working copy that is loaded from them in its start cycle, which also clears
-cfg_pending. Writes after that affect only the next match. The sender writes
-the next scan's configuration at any time while cfg_pending is 0, then writes
-COMMIT.
+working copy that is loaded from them in the cycle after its start cycle, which
+also clears cfg_pending. Writes after that affect only the next match. The
+sender writes the next scan's configuration at any time while cfg_pending is 0,
+then writes COMMIT.
 
 * A write to a staging register while cfg_pending is 1 is ignored and answered
   SLVERR.

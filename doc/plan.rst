@@ -470,13 +470,15 @@ launch to their outputs are found from the ports by the timer, and each hangs
 on the ungated tree net that brings its registers' mean arrival closest to the
 clock's mean. A capture register that comes early spends setup slack, of which
 the port budgets leave plenty, so an early miss of such a gate counts half.
-The work table copies the grid table at the start of each match and is one
-group of 520 registers behind one gate, two buffer levels deep, while the grid
-table's 40 byte gates drive their registers directly. On its own leaf net the
-work table came 13 ps after the mean and 22 ps after the grid table on the
-compact derivative, and took 1,177 hold buffers (run record R25). Its gate is
-aligned in the same way, and on the compact derivative it lands on the net
-that also feeds the grid table's gates, so the two groups share that branch.
+The work table holds the match's working copy of the staging registers
+(interface specification, Staging and commit) and is one group of 520
+registers behind one gate, two buffer levels deep, while the staging table's
+60 byte gates (TABLE, g_table in the RTL) drive their registers directly. On
+its own leaf net the work table came 13 ps after the mean and 22 ps after the
+staging table on the compact derivative, and took 1,177 hold buffers (run
+record R25). Its gate is aligned in the same way, and on the compact
+derivative it lands on the net that also feeds the staging table's gates, so
+the two groups share that branch.
 
 A moved gate is tried on the best four nets by the wire estimate and on its
 present net, each timed with the gate hung there, and the best is kept. A net
